@@ -78,6 +78,9 @@ number of cycles after the event's release, so the latency from the last
 input bit to the end of the frame is the same for every event while the
 configuration is unchanged. The limit is 150 cycles. While the processing
 clock runs on the fallback, frames keep their period and carry the idle flag.
+From every processing reset until the first released event, an idle frame
+leaves every 90 cycles, the first 90 cycles after the reset. About two frame
+slots stay empty at each move between the link and fallback clocks.
 
 Requests that meet
 ------------------

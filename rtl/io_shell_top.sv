@@ -54,7 +54,7 @@ module io_shell_top #(
     .por_proc          (por_proc),
     .idle_force        (idle_force),
     .select_fallback   (select_fallback),
-    .return_windows    (16'd16),
+    .return_windows    (16'd2),
     .on_fallback       (on_fallback),
     .bunch_present     (bunch_present),
     .left_locked       (left_locked),

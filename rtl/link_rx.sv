@@ -14,6 +14,7 @@ module link_rx #(
 
   // tap sweep, shared by the links of one side
   input  logic        realign_sclk,
+  input  logic        sweep_hold,
   output logic        sweep_request,
   output logic        word_locked,
   input  logic        sweep_member,
@@ -107,16 +108,20 @@ module link_rx #(
   logic [1:0]  sync_misses;
   logic        sweeping;
   logic        restart;
+  logic        frame_error;
 
   // all ones would stop the word count
   initial word_index = '0;
 
-  assign sweeping   = sweep_member;
-  assign restart    = sweeping && !sweep_evaluate;
-  assign frame_end  = word_index == LAST_WORD;
-  assign next_sync  = sync_hit[offset];
-  assign hunt_hit   = state == HUNT && |sync_hit;
-  assign crc_next   = crc_step(crc, aligned_word);
+  // the word lock runs on from tap to tap, so a false sync in the payload
+  // costs a frame only where the lock is first found or was lost
+  assign sweeping    = sweep_member;
+  assign restart     = sweep_select && (sweep_loadn || sweep_done);
+  assign frame_end   = word_index == LAST_WORD;
+  assign next_sync   = sync_hit[offset];
+  assign frame_error = frame_end && !frame_good;
+  assign hunt_hit    = state == HUNT && |sync_hit;
+  assign crc_next    = crc_step(crc, aligned_word);
 
   // the crc runs on through the received crc and leaves zero, which is the
   // case when the last word equals the top of the register and the rest is clear
@@ -175,25 +180,51 @@ module link_rx #(
     end
   end
 
-  // sweep requests and delay control
-  logic [HUNT_FRAMES_LOG2:0] hunt_frames;
-  logic [6:0] tap;
+  // tap test, a tap is good when the link is locked at the end of the
+  // evaluation and no frame ended with an error while it was locked
+  logic tap_error;
 
   always_ff @(posedge sclk) begin
-    word_locked <= state == LOCKED;
+    if (!sweep_evaluate)
+      tap_error <= 1'b0;
+    else if (state == LOCKED && frame_error)
+      tap_error <= 1'b1;
+    word_locked <= state == LOCKED && !tap_error;
+  end
+
+  // sweep requests and delay control. The delay line and its tap are kept
+  // through a serdes reset, so a link with a valid tap first hunts at that
+  // tap and asks for a sweep only after the hunt limit.
+  logic [HUNT_FRAMES_LOG2:0] hunt_frames;
+  logic [6:0] tap;
+  logic       tap_valid;
+
+  initial begin
+    tap_valid = 1'b0;
+    sweep_request = 1'b0;
+  end
+
+  always_ff @(posedge sclk) begin
     delay_loadn <= !(sweep_select && sweep_loadn);
     delay_move <= sweep_select && sweep_move;
 
     if (sweep_select && sweep_done)
       tap <= sweep_tap;
 
+    if (sweep_start && sweeping)
+      tap_valid <= 1'b0;
+    else if (sweep_select && sweep_done && sweep_window_ok)
+      tap_valid <= 1'b1;
+
     // the carry out of the frame count asks for a new sweep
-    if (rst_sclk || realign_sclk || hunt_frames[HUNT_FRAMES_LOG2] || (sweep_select && sweep_done && !sweep_window_ok))
+    if ((rst_sclk && !tap_valid) || realign_sclk || hunt_frames[HUNT_FRAMES_LOG2] ||
+        (sweep_select && sweep_done && !sweep_window_ok))
       sweep_request <= 1'b1;
-    else if (sweep_start)
+    else if (sweep_start && sweeping)
       sweep_request <= 1'b0;
 
-    if (rst_sclk || sweeping || state == LOCKED || hunt_frames[HUNT_FRAMES_LOG2])
+    // no hunt is counted while sweeps are held
+    if (rst_sclk || sweeping || sweep_hold || state == LOCKED || hunt_frames[HUNT_FRAMES_LOG2])
       hunt_frames <= '0;
     else if (frame_end)
       hunt_frames <= hunt_frames + 1'b1;

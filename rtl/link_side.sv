@@ -119,6 +119,12 @@ module link_side #(
 
   reset_sync reset_sclk (.clk(sclk), .request(sclk_request), .rst(rst_sclk));
 
+  // no sweep on the fallback clock, whose phase is unrelated to the links, so
+  // the taps found on the link clock are kept for the return
+  logic sweep_hold;
+
+  sync_2ff sync_hold (.clk(sclk), .d(select_fallback), .q(sweep_hold));
+
   // tap sweep engine. The links that ask for a sweep step their taps
   // together, one window record per link is kept in a ring that turns once
   // after every tap, and the links are centered one after another.
@@ -201,7 +207,7 @@ module link_side #(
         SWEEP_IDLE: begin
           turn <= LINKS'(1);
           closing <= 1'b0;
-          if (|sweep_request) begin
+          if (|sweep_request && !sweep_hold) begin
             sweep_member <= sweep_request;
             sweep_select <= sweep_request;
             sweep_start <= 1'b1;
@@ -219,7 +225,6 @@ module link_side #(
         end
 
         SWEEP_SETTLE: begin
-          tap_good <= '0;
           if (sweep_timer == 9'(SETTLE_CYCLES)) begin
             sweep_timer <= '0;
             sweep_evaluate <= 1'b1;
@@ -227,10 +232,10 @@ module link_side #(
           end
         end
 
-        // a tap is good when the link locks within the evaluation
+        // a tap is good when the link is locked and clean at the end
         SWEEP_EVALUATE: begin
-          tap_good <= tap_good | (word_locked & sweep_member);
           if (sweep_timer == 9'(EVALUATE)) begin
+            tap_good <= word_locked & sweep_member;
             sweep_evaluate <= 1'b0;
             sweep_state <= SWEEP_RECORD;
           end
@@ -343,12 +348,13 @@ module link_side #(
   // realign request, one crossing for the side
   logic realign_toggle, realign_at_sclk, realign_seen, realign_sclk;
 
-  always_ff @(posedge clk_proc) begin
-    if (rst_proc)
-      realign_toggle <= 1'b0;
-    else if (realign)
+  // the toggle is not reset, since a reset that turned it back would be seen
+  // as a request and send every link to a sweep
+  initial realign_toggle = 1'b0;
+
+  always_ff @(posedge clk_proc)
+    if (realign && !rst_proc)
       realign_toggle <= ~realign_toggle;
-  end
 
   sync_2ff sync_realign (.clk(sclk), .d(realign_toggle), .q(realign_at_sclk));
 
@@ -418,6 +424,7 @@ module link_side #(
       .write_address      (write_pointer[POINTER-2:0]),
       .write_pointer_at_proc(write_pointer_at_proc),
       .realign_sclk       (realign_sclk),
+      .sweep_hold         (sweep_hold),
       .sweep_request      (sweep_request[k]),
       .word_locked        (word_locked[k]),
       .sweep_member       (sweep_member[k]),

@@ -38,7 +38,33 @@ module out_framer
   logic [18:0][15:0]    payload;
   logic [15:0]          next_word;
 
-  assign header_now = idle ? 16'hA800 : {4'b1010, 1'b0, overflow, link_error, link_down, bunch};
+  // From a processing reset to the first start, idle frames go out every event
+  // period, the first 90 cycles after the reset, once the output buffer has
+  // restarted. The first start is dropped if it meets one of them, which loses
+  // nothing because the first frames after a reset are idle.
+  logic       started;
+  logic [6:0] since_start;
+  logic       idle_start;
+  logic       idle_now;
+  logic       begin_frame;
+
+  assign idle_start  = !started && since_start == 7'(EVENT_CYCLES - 1);
+  assign idle_now    = idle || !start;
+  assign begin_frame = start ? (word_count == DONE || !idle) : idle_start;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc || idle_start)
+      since_start <= '0;
+    else if (!started)
+      since_start <= since_start + 1'b1;
+
+    if (rst_proc)
+      started <= 1'b0;
+    else if (start)
+      started <= 1'b1;
+  end
+
+  assign header_now = idle_now ? 16'hA800 : {4'b1010, 1'b0, overflow, link_error, link_down, bunch};
 
   logic [18:0][15:0]    ordered;
 
@@ -56,9 +82,9 @@ module out_framer
       word_count   <= DONE;
       frame_word   <= 16'd0;
       frame_active <= 1'b0;
-    end else if (start) begin
+    end else if (begin_frame) begin
       header       <= header_now;
-      idle_frame   <= idle;
+      idle_frame   <= idle_now;
       frame_word   <= header_now;
       crc          <= 16'hFFFF;
       frame_active <= 1'b1;
@@ -82,7 +108,7 @@ module out_framer
 `ifndef SYNTHESIS
   // a candidate must be stored before its first frame word is loaded
   always_ff @(posedge clk_proc)
-    if (!rst_proc && candidate_valid && word_count != DONE && !start
+    if (!rst_proc && candidate_valid && word_count != DONE && !begin_frame
         && 32'(word_count) >= 1 + 9 * 32'(candidate_rank) / 4)
       $error("candidate of rank %0d arrived after its frame word", candidate_rank);
 `endif

@@ -189,6 +189,10 @@ Clock crossings
      - ``sclk_left``, ``sclk_right``
      - realign request
      - toggle and two-flop synchronizer
+   * - ``clk_proc``
+     - ``sclk_left``, ``sclk_right``
+     - fallback select, which holds the tap sweeps
+     - two-flop synchronizer
    * - ``sclk_left``, ``sclk_right``
      - ``clk_proc``
      - lock state and delay tap for the status registers
@@ -247,10 +251,11 @@ configuration and released by a three-stage synchronizer in its own clock.
      - Pipelines, link FIFO read sides, release logic, event results and CRC counters restart. Configuration registers keep their values (only ``por_proc`` clears them). Both divider sequences run again and the serdes domains are reset by them.
    * - ``rst_sclk_left``, ``rst_sclk_right``
      - the divider sequence of the side only
-     - Every link of the side sweeps its taps again and stops writing its FIFO until it is aligned. The output buffer read pointer restarts.
+     - Every link of the side stops writing its FIFO and searches for the word lock again at the tap it had. A link without a valid tap sweeps. The output buffer read pointer restarts.
 
-A processing reset therefore always realigns the links, which takes one tap
-sweep (below).
+A processing reset therefore always realigns the links. At their kept taps this
+takes a few frames, and a tap sweep (below) follows only for a link that had
+no valid tap or does not lock at it.
 
 Lost clock and return
 ---------------------
@@ -323,7 +328,18 @@ the loss figures are the stopped-clock case.
 
 The outputs are not idle frames for about two events at each move. The return
 time is the ``return_windows`` input of the clock unit, which has no register
-address yet.
+address yet. The node ties it to 2.
+
+From each processing reset until the first frame start of a released event,
+the output framer sends an idle frame every 90 cycles, the first one 90 cycles
+after the reset, when the output buffer has restarted. The outputs therefore
+carry idle frames on the fallback clock and while the links realign after the
+return. The first frame start after a reset is dropped if it meets one of
+these frames, which loses nothing, because the first two frames after a reset
+are idle. In simulation of the whole node, two frame slots stay empty at each
+move, and the event latency after the return equals the latency before the
+loss. A stopped oscillator also stops the fallback PLL, so no frame is sent
+until the processing clock runs again.
 
 Bit and word alignment
 ----------------------
@@ -339,7 +355,7 @@ side steps the taps of every link that asks for alignment, all together.
    * - Step
      - Rule
    * - tap evaluation
-     - after 16 serdes cycles of settling, the tap is good if the link locks on the word level within 360 cycles (four frames)
+     - after 16 serdes cycles of settling, the tap is good if the link is word-locked at the end of 360 cycles (four frames) and no frame ended with a CRC error while it was locked
    * - window
      - the widest run of good taps, with the tap set to its middle
    * - no window
@@ -350,11 +366,28 @@ side steps the taps of every link that asks for alignment, all together.
      - a frame with a corrupted sync or a CRC error, the word count carries the frame position
    * - word loss
      - four frames in a row without the sync, then a new word search at the same tap
+   * - kept tap
+     - the tap of a window is valid from its centering to the start of the next sweep of the link, through any serdes reset
    * - sweep again
-     - no word lock within 32 frames, a ``CTRL.REALIGN`` request or a serdes reset
+     - no word lock within 32 frames, a ``CTRL.REALIGN`` request, or a serdes reset of a link without a valid tap
+   * - held
+     - no sweep starts while the processing clock runs on the fallback, the frames without a word lock are not counted, and a request waits for the return
+
+The word lock is not restarted between the taps of a sweep. The payload holds
+the sync pattern at random places, and a search that starts on one of them
+loses a frame, so a search at every tap would fail good taps and break the
+window into pieces. Kept from tap to tap, the lock is searched for only at the
+first tap and after a bit slip, where the frames fail their CRC anyway.
 
 CRC errors alone never unlock a link. They are counted in ``LINK_STATUS``. A
-full sweep takes about 48,600 serdes cycles (0.41 ms).
+full sweep takes about 48,600 serdes cycles (0.41 ms). A link that locks at
+its kept tap is aligned again within 20 frames of the serdes reset.
+
+The fallback clock has no fixed phase to the links, so a tap found on it would
+be of no use on the return. Holding the sweeps keeps the taps of the link
+clock. A reference link that locks again at its kept tap presents word 0 in the
+same cycle relative to the bunch clock as before, so the event phase, the
+release point and the latency come back unchanged after a lost clock.
 
 Deskew and the release point
 ----------------------------

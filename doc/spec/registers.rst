@@ -51,7 +51,8 @@ Control registers
      - RW
      - [0] RUN, [1] SWITCH (write 1 to request a table set switch, reads 1 until
        the read side has moved), [2] CLEAR_COUNTERS (pulse), [3] REALIGN
-       (pulse, every enabled link restarts alignment)
+       (pulse, every enabled link restarts alignment, and while the processing
+       clock runs on the fallback the sweep waits for the return)
    * - 0x000002
      - STATUS
      - R

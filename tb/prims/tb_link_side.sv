@@ -68,6 +68,7 @@ module tb_link_side;
   int      error_event [LINKS] = '{-1, -1, -1, -1};
   int      error_bit   [LINKS] = '{0, 2, 100, 0};
   logic [LINKS-1:0] link_pad = '0;
+  logic [LINKS-1:0] mute = '0;
   realtime start_time;
 
   for (genvar k = 0; k < LINKS; k++) begin : gen_transmitter
@@ -112,6 +113,8 @@ module tb_link_side;
   // device
   logic              eclk, sclk, rst_sclk, serdes_reset, restart_done, result_valid;
   logic [LINKS-1:0]  enable = '1;
+  logic              realign = 1'b0;
+  logic              select_fallback = 1'b0;
   logic [LINKS-1:0][3:0]  word;
   logic [LINKS-1:0]  frame_head;
   logic [LINKS-1:0]  aligned, crc_error;
@@ -126,19 +129,19 @@ module tb_link_side;
 `endif
 
   link_side #(.LINKS(LINKS), .FALLBACK(1'b0), .TAP_STEP(TAP_STEP)) dut (
-    .link_pad       (link_pad),
+    .link_pad       (link_pad & ~mute),
     .eclk_link      (eclk_link),
     .eclk_fallback  (eclk_link),
     .clk_proc       (clk_proc),
     .rst_proc       (rst_proc),
-    .select_fallback(1'b0),
+    .select_fallback(select_fallback),
     .eclk           (eclk),
     .sclk           (sclk),
     .rst_sclk       (rst_sclk),
     .serdes_reset   (serdes_reset),
     .restart_done   (restart_done),
     .enable         (enable),
-    .realign        (1'b0),
+    .realign        (realign),
     .clear_counters (1'b0),
     .event_release  (event_release),
     .event_phase    (event_phase),
@@ -329,11 +332,44 @@ module tb_link_side;
     end
   endtask
 
+  // distance in taps from a tap to the nearest one at which the transitions of
+  // a link meet a sampling edge
+  function automatic real slip_distance(input int link, input int tap);
+    real slip, distance;
+    slip = (UI - phase_ps[link]) / 25.0;
+    distance = 1.0e9;
+    for (int i = -1; i <= 1; i++) begin
+      real d;
+      d = tap - (slip + i * UI / 25.0);
+      if (d < 0) d = -d;
+      if (d < distance) distance = d;
+    end
+    return distance;
+  endfunction
+
+  task automatic restart_processing();
+    reset_request = 1'b1;
+    repeat (20) @(posedge clk_proc);
+    reset_request = 1'b0;
+  endtask
+
+  task automatic wait_locked(input int limit, output int cycles);
+    bit locked_all;
+    cycles = 0;
+    do begin
+      @(posedge clk_proc);
+      cycles++;
+      locked_all = &locked_view;
+    end while (!locked_all && cycles < limit);
+  endtask
+
   initial begin
     int max_arrival, min_arrival;
     int repeats;
+    int cycles;
     realtime latency_first, latency_second;
     bit locked_all;
+    logic [LINKS-1:0][13:0] kept;
 
     $display("link sweep with TAP_STEP %0d", TAP_STEP);
     #100000 reset_request = 1'b0;
@@ -370,8 +406,12 @@ module tb_link_side;
     check(sweep_requests_seen == 0 && &locked_view, "waiting links stay aligned and ask for no sweep");
 
     // release a few cycles after the latest arrival
-    for (int k = 0; k < LINKS; k++)
+    for (int k = 0; k < LINKS; k++) begin
       $display("link %0d tap %0d arrival phase %0d", k, status[k][14:8], status[k][6:0]);
+      check(slip_distance(k, status[k][14:8]) >= 16.0,
+            $sformatf("link %0d tap %0d lies at least 16 taps from a bit slip", k, status[k][14:8]));
+      kept[k] = {status[k][14:8], status[k][6:0]};
+    end
     max_arrival = 0;
     min_arrival = 90;
     for (int k = 0; k < LINKS; k++) begin
@@ -414,18 +454,19 @@ module tb_link_side;
     check(head_count[3] == 0 && head_count[0] >= 4, "a disabled link gives no head pulse");
     enable[3] = 1'b1;
 
-    // after a processing reset the divider restarts, the links sweep again and
-    // the output latency is unchanged
-    reset_request = 1'b1;
-    repeat (20) @(posedge clk_proc);
-    reset_request = 1'b0;
+    // after a processing reset the divider restarts, the links lock again at
+    // their taps without a sweep, and the arrivals and the output latency are unchanged
+    clear_head_counts();
+    restart_processing();
     repeat (200) @(posedge clk_proc);
-    do begin
-      @(posedge clk_proc);
-      locked_all = 1;
-      locked_all = &locked_view;
-    end while (!locked_all);
+    wait_locked(20 * 90, cycles);
+    check(&locked_view, $sformatf("every link locks at its kept tap within 20 frames (%0d cycles)", cycles + 200));
+    wait_locked(200 * 90, cycles);
     repeat (400) @(posedge clk_proc);
+    check(sweep_requests_seen == 0, "no sweep after a processing reset");
+    for (int k = 0; k < LINKS; k++)
+      check({status[k][14:8], status[k][6:0]} == kept[k], $sformatf("link %0d has tap %0d and arrival phase %0d again, was %0d and %0d",
+                                                   k, status[k][14:8], status[k][6:0], kept[k][13:7], kept[k][6:0]));
     out_sync_time.delete();
     release_time.delete();
     frame_errors = 0;
@@ -439,6 +480,47 @@ module tb_link_side;
     check(repeats >= 4, "frames reach the pins after the restart");
     $display("release to sync at the pins after the restart %.0f ps, seen %0d times", latency_second, repeats);
     check(latency_second == latency_first, "output latency is the same after a divider restart");
+
+    // on the fallback clock no sweep starts. A link that cannot lock asks for
+    // none, and a realign request waits for the return to the link clock.
+    select_fallback = 1'b1;
+    restart_processing();
+    wait_locked(200 * 90, cycles);
+    check(&locked_view, "links lock at their kept taps while sweeps are held");
+    mute[3] = 1'b1;
+    repeat (45 * 90) @(posedge clk_proc);
+    check(!locked_view[3] && dut.sweep_request == '0 && int'(dut.sweep_state) == 0,
+          "a link that cannot lock asks for no sweep while sweeps are held");
+    mute[3] = 1'b0;
+    @(posedge clk_proc) realign <= 1'b1;
+    @(posedge clk_proc) realign <= 1'b0;
+    repeat (50 * 90) @(posedge clk_proc);
+    check(dut.sweep_request == '1 && int'(dut.sweep_state) == 0, "a realign request waits while sweeps are held");
+    select_fallback = 1'b0;
+    restart_processing();
+    cycles = 0;
+    while (int'(dut.sweep_state) == 0 && cycles < 1000) begin
+      @(posedge clk_proc);
+      cycles++;
+    end
+    check(int'(dut.sweep_state) != 0, "the waiting request starts a sweep after the return");
+    wait_locked(40000 * 90, cycles);
+    check(&locked_view, "every link locks after that sweep");
+
+    // a realign request on the link clock sweeps every link, and a later
+    // processing reset must not take the request for a new one
+    repeat (400) @(posedge clk_proc);
+    @(posedge clk_proc) realign <= 1'b1;
+    @(posedge clk_proc) realign <= 1'b0;
+    repeat (1000) @(posedge clk_proc);
+    check(int'(dut.sweep_state) != 0, "a realign request on the link clock starts a sweep");
+    wait_locked(40000 * 90, cycles);
+    repeat (400) @(posedge clk_proc);
+    clear_head_counts();
+    restart_processing();
+    wait_locked(200 * 90, cycles);
+    repeat (400) @(posedge clk_proc);
+    check(&locked_view && sweep_requests_seen == 0, "a processing reset after a realign request sweeps no link");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -10,6 +10,7 @@ LANES = 8
 ROWS = 80
 PERIOD = 90
 ROW_DELAY = 92
+IDLE_DELAY = 90
 FIELD_BITS = 180
 MARK = 0xA
 
@@ -369,16 +370,28 @@ def build(segments, config, geometry, path, delay):
     releases, rows, frames, forced, resets = {}, {}, {}, set(), set()
     checked = 0
     cycles = 0
+    quiet = 0
     for first, events, stop in segments:
         alive = lambda cycle: stop is None or cycle < stop
         # outputs change only at the first edge with the reset asserted
         shown = lambda cycle: stop is None or cycle <= stop
+        # idle frames from the end of the reset to the first start, which is
+        # dropped when it meets one of them
+        idle = quiet + IDLE_DELAY
+        dropped = False
+        while idle <= first + delay - 2 * PERIOD:
+            dropped = idle + 20 > first + delay - 2 * PERIOD
+            for t, value in enumerate(frame(1, 0, 0, 0, 0, [])):
+                frames[idle + t] = value
+            idle += PERIOD
         for k in range(len(events) + 2):
             release = first + PERIOD * k
             if alive(release):
                 releases[release] = (events[k] if k < len(events) else None,
                                      events[k - 1] if 0 < k <= len(events) else None)
             start = release + delay - 2 * PERIOD
+            if k == 0 and dropped:
+                continue
             n = k - 2
             if n < 0:
                 words = frame(1, 0, 0, 0, 0, [])
@@ -401,6 +414,7 @@ def build(segments, config, geometry, path, delay):
                     rows[cycle] = (event, t, n % 2)
         if stop is not None:
             resets.update(range(stop, stop + 10))
+            quiet = stop + 10
     lines, expect = [], []
     for cycle in range(cycles):
         event, previous = releases.get(cycle, (None, None))
@@ -488,10 +502,16 @@ def main():
     first = [make(n, builder) for n, builder in enumerate(builders)]
     second = [make(0, dense), make(1, isolated, run=0), make(2, isolated, idle_frame=1),
               make(3, isolated, idle_release=1), make(4, dense), make(5, dense)]
-    # the reset falls in the middle of a frame and of a gather
+    third = [make(0, dense), make(1, isolated), make(2, dense)]
+    # the reset falls in the middle of a frame and of a gather. After the second
+    # one no event is released for three periods, so idle frames go out, and the
+    # first start falls five cycles into the third of them.
     stop = PERIOD * len(first) + 20
-    segments = [(0, first, stop), (stop + 17, second, None)]
-    events = first + second
+    again = stop + 17 + PERIOD * (len(second) + 2) + 40
+    third_idle = again + 10 + IDLE_DELAY + 2 * PERIOD
+    resume = third_idle + 5 - (arguments.frame_delay - 2 * PERIOD)
+    segments = [(0, first, stop), (stop + 17, second, again), (resume, third, None)]
+    events = first + second + third
     cycles, checked = build(segments, config, geometry, arguments.out, arguments.frame_delay)
     print(f"{len(events)} events, {cycles} cycles, {checked} frames with candidates")
 

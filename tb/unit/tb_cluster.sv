@@ -119,11 +119,11 @@ module tb_cluster;
       if (expected[c][23:20] != 4'hA) $fatal(1, "expect line %0d missing or not parsed", c + 1);
     end
 
-    repeat (8) @(negedge clk_proc);
-    rst_proc = 1'b0;
-    // the stimulus asserts the processing reset once in mid-traffic
+    // the processing reset ends with the stimulus, because idle frames follow a reset
+    // after one event period, and the stimulus asserts it again in mid-traffic
     wait (loaded);
     @(negedge clk_proc);
+    rst_proc = 1'b0;
 
     errors    = 0;
     words     = 0;
