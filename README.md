@@ -57,11 +57,11 @@ was run on.
 | Requirement | State | Figure and record |
 |---|---|---|
 | bit-exact against the model, full rate, every link loaded | met in simulation | 7 top-level cases, 266 events, every frame equal, on f055113 and 3cc07f4 (runs/top-01-cases.md) |
-| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation without clock loss | 136.8 to 137.2 cycles, spread below 0.4 ns, on f055113 (runs/top-01-cases.md); one cycle shorter after a long clock loss (known issue 6) |
+| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation | 136.8 to 137.9 cycles, spread below 0.4 ns within a case, the same before and after a clock loss (runs/top-01-cases.md, runs/top-03-recovery.md) |
 | no event lost on the compact-patch cabling | met in simulation | 120 of 120 on f055113 (runs/top-01-cases.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
 | live table switch without mixing configurations | met in simulation | reload case, 12 of 12 (runs/top-01-cases.md) |
-| idle frames and automatic realignment on a lost bunch clock | not met | two of three cases fail, no frame for 0.43 ms after a reset (runs/top-02-resets.md) |
+| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | three of three cases pass, links aligned 44 us after the return (runs/top-03-recovery.md) |
 | every port has its pin and I/O standard | met | 93 pins checked against the package database (flow/pinplan.py) |
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
@@ -98,24 +98,24 @@ test are listed as well as targets not met.
    the `node_top` netlist after 47 minutes, nor Verilator its smoke test. The
    four-state run and the smoke test on a netlist pass for the gather unit
    (and the four-state run for the control unit) only.
-6. Clock loss fails two of three top-level cases (runs/top-02-resets.md).
-   After an 800 us loss the latency came back one cycle shorter, because
-   every link but the reference realigned one word later, so the latency is
-   not the same for every event across a loss. In the 5 us case a drifting
-   link was realigned onto a failing tap and showed CRC errors afterwards.
-   Outputs send no frame at all for about 0.43 ms after every processing
-   reset, because a release waits for the reference link's full tap sweep,
-   against the idle frames the requirements ask for while the bunch clock
-   is lost. The node has no reset pin, so a reset of one domain alone is
-   covered only by the unit testbenches.
-7. The tap test of the link receivers fails good taps when the payload holds
-   false sync patterns before the true one, which fragments the eye and can
-   move the chosen tap off center. The tap is not tracked after lock, so a
-   link that drifts out of its eye realigns.
+6. Two frame slots (about 2 us) stay empty at each move between the link and
+   fallback clocks, because the clock switch and the processing reset leave
+   no room for a frame, and a stopped oscillator stops the fallback PLL, so
+   no frame leaves until the processing clock runs again
+   (runs/top-03-recovery.md). The top-level testbench prints missing frames
+   but no case fails on them. The node has no reset pin, so a reset of one
+   domain alone is covered only by the unit testbenches.
+7. The link tap is not tracked after lock. Taps are kept through resets, so
+   a link that drifts slowly out of its eye is centered again only by
+   `CTRL.REALIGN` or after 32 frames without a word lock.
 8. The behavior of the ECP5 primitive models (IDDRX2F and ODDRX2F bit order,
    DCSC modes, DP16KD modes) was written from the device documentation as
    understood, not checked against the documentation text, because the
-   search of the documentation did not return those pages.
+   search of the documentation did not return those pages. Under Verilator
+   the DELAYF model loses edges once its delay exceeds one bit, so taps
+   above about 83 always fail, and the `+iddr_window` setting of the IDDRX2F
+   model has no effect, so no Verilator run closes the eye around the
+   sampling edge.
 9. The field upgrade (pileup subtraction, third isolation working point) is
    not started. The formats keep room for it: the ring area field of the
    program, the isolation flag 2 of the candidate and the ISO2 register.
