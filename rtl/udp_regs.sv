@@ -73,7 +73,9 @@ module udp_regs (
   logic        take, frame_done;
 
   assign take = frame_valid && frame_ready;
-  assign frame_ready = state == HEADER || state == ACCESS_BYTES || state == DRAIN;
+  // a frame that ended with its last access is already drained, and the byte
+  // now on offer is the first of the next frame
+  assign frame_ready = state == HEADER || state == ACCESS_BYTES || (state == DRAIN && !frame_done);
 
   // header fields
   logic        destination_local, destination_broadcast;

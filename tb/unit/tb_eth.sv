@@ -696,6 +696,22 @@ module tb_eth;
     expect_reply("access right after a receive reset", request(ACCESS, 16'h0200, 16'd2, '{read_access(SEED)}),
                  8'h82, 16'h0200, 16'd2, reply);
 
+    // a retry queued behind a long access is answered from the stored response
+    begin
+      accesses_t burst;
+      burst.push_back(write_access(SEED, 32'd25));
+      for (int i = 0; i < 20; i++) burst.push_back(read_access(SEED));
+      frame = request(ACCESS, 16'h0200, 16'd3, burst);
+      executed_before = writes_to(SEED);
+      send_frame(frame);
+      send_frame(frame);
+      next_sent(sent, got, 20000);
+      if (!got) fail("long access 3: no reply");
+      next_sent(sent, got, 20000);
+      if (!got) fail("retry queued behind long access 3: no reply");
+      if (writes_to(SEED) != executed_before + 1) fail("retry queued behind long access 3 executed again");
+    end
+
     if (sent_frames.size() != 0) fail("frames left over");
     if (errors != 0) $fatal(1, "tb_eth: FAIL (%0d errors)", errors);
     $display("tb_eth: PASS (%0d frames checked)", sent_count);
