@@ -4,8 +4,11 @@ SEEDS      ?= 1 2 3 4
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 TOP_RTL    := $(shell cat rtl/files.f)
 PNR_FLAGS  := --85k --speed 8 --package CABGA554 --lpf constraints/node.lpf --placer static
+# router2 finishes the full device; a diagnostic run may add --timing-allow-fail
+# to keep the routed result of a failing clock, never a release
+ROUTE_FLAGS ?= --router router2
 
-.PHONY: synth route-seed pnr pnr-seeds pack picture pack-check
+.PHONY: synth route-seed pnr pnr-seeds pack picture pack-check sta
 
 # whole design; a stage runs again only when the content of its inputs changes
 SYNTH_SCRIPT = read_slang -v $(ECP5_CELLS) --empty-blackboxes $(TOP_RTL) --top node_top; \
@@ -22,9 +25,10 @@ synth:
 route-seed: synth
 	mkdir -p $(FLOW_BUILD)/seed$(SEED)
 	python3 flow/cached.py $(FLOW_BUILD)/seed$(SEED)/route.stamp $(FLOW_BUILD)/node_top.json constraints/node.lpf -- \
-	  nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --json $(FLOW_BUILD)/node_top.json \
+	  nextpnr-ecp5 $(PNR_FLAGS) $(ROUTE_FLAGS) --seed $(SEED) --json $(FLOW_BUILD)/node_top.json \
 	    --report $(FLOW_BUILD)/seed$(SEED)/timing.json --write $(FLOW_BUILD)/seed$(SEED)/routed.json \
-	    --textcfg $(FLOW_BUILD)/seed$(SEED)/node_top.config -l $(FLOW_BUILD)/seed$(SEED)/pnr.log -q
+	    --textcfg $(FLOW_BUILD)/seed$(SEED)/node_top.config --sdf $(FLOW_BUILD)/seed$(SEED)/routed.sdf \
+	    -l $(FLOW_BUILD)/seed$(SEED)/pnr.log -q
 
 pnr: route-seed
 	python3 flow/check_timing.py $(FLOW_BUILD)/seed$(SEED)/timing.json $(FLOW_BUILD)/seed$(SEED)/pnr.log \
@@ -38,6 +42,11 @@ pnr-seeds: synth
 	    --expect clk_proc clk_sys sclk_left sclk_right || status=1; \
 	  python3 flow/check_crossings.py $(FLOW_BUILD)/seed$$seed/pnr.log constraints/crossings.csv || status=1; \
 	done; exit $$status
+
+# every failing endpoint of one seed, grouped by register
+sta: route-seed
+	python3 flow/sta.py $(FLOW_BUILD)/seed$(SEED)/routed.json $(FLOW_BUILD)/seed$(SEED)/routed.sdf \
+	  $(FLOW_BUILD)/seed$(SEED)/timing.json | tee $(FLOW_BUILD)/seed$(SEED)/sta.txt
 
 pack: route-seed
 	ecppack --compress $(FLOW_BUILD)/seed$(SEED)/node_top.config $(FLOW_BUILD)/seed$(SEED)/node_top.bit
