@@ -444,6 +444,96 @@ The self-test synthesizes it twice and requires the check to pass on the
 complete module and to fail on the copy whose ``busy`` output is left
 undriven.
 
+Ethernet cases
+--------------
+
+A case with a file ``ethernet.txt`` also drives the RGMII receive pins and
+decodes the transmit pins. The PHY model sets each nibble up a quarter period
+before its ``rxc`` edge, sends seven preamble bytes and the start delimiter,
+and leaves a gap of 12 bytes after each frame. The frames themselves, FCS
+included, are written by ``l1trig.ethernet``, so a case can also send a frame
+with a bad FCS, a runt or a frame with ``rx_er`` set on one byte.
+
+The receiver samples ``txd`` and ``tx_ctl`` a quarter period after each
+``txc`` edge. Every frame of the node must have seven preamble bytes and the
+start delimiter, a gap of at least 12 bytes before it, 64 to 1522 bytes and a
+correct FCS, and come from the node's MAC address. An IPv4 frame must carry an
+unfragmented UDP datagram with header ``0x4500``, the don't-fragment flag, a TTL
+of 64, a correct header checksum, the node's IP address, a UDP length that
+matches the IPv4 length, a UDP checksum of zero and zero padding, and exactly
+the length that the IPv4 length and the padding to 60 bytes give. The
+identification must count up by one over all datagrams from zero. Datagrams
+from port 19505 are register replies, datagrams from port 19506 to port 19506
+DAQ datagrams, and ARP frames are kept whole.
+
+.. list-table:: ``ethernet.txt`` keywords
+   :header-rows: 1
+
+   * - Keyword and values
+     - Meaning
+   * - ``node MAC IP``
+     - the node's addresses, in hex
+   * - ``boot``, ``run``, ``end``
+     - the steps below run after the ID read once the node is on the link
+       clocks (before ``config.txt``), from the RUN write on, or after the last
+       event's frame is due
+   * - ``send HEX``
+     - send the frame, destination MAC through FCS
+   * - ``send_error BYTE HEX``
+     - the same with ``rx_er`` on byte BYTE of the frame
+   * - ``reply MAC IP PORT PATTERN``
+     - the next register reply must go to that host and carry the UDP payload
+       PATTERN, in which an ``x`` digit matches anything
+   * - ``arp PATTERN``
+     - the next ARP frame must equal PATTERN, FCS included
+   * - ``record MAC IP PATTERN``
+     - the next DAQ datagram must go to that host and carry PATTERN
+   * - ``quiet``, ``silent US``
+     - no register reply or ARP frame is pending, at once or after US us
+   * - ``wait US``, ``at EVENT``
+     - wait, or wait until the unskewed frame of EVENT starts
+   * - ``busy VALUE``
+     - the busy pin must show VALUE within 5 us
+   * - ``accept EVENT CROSSINGS``
+     - L1A in the crossing CROSSINGS after the first crossing of EVENT
+   * - ``ecr EVENT``
+     - ECR 12 crossings before the first crossing of EVENT, between the
+       release of the event before and that of EVENT, so EVENT gets number 0
+   * - ``probe HEX``
+     - with ``clock_loss``, the frame is sent 1 us before the bunch clock stops
+   * - ``probe_reply MAC IP PORT PATTERN``
+     - as ``reply``, but each access may also end with IN_RESET and zero data,
+       the first must complete, and at least one must meet the reset
+
+Every reply waits at most 100 us. A case with ``accept`` or ``ecr`` sends its
+first BC0 at the RUN write instead, in the crossing that makes the bunch count
+at the first crossing of every event equal to its bunch number, so the bunch
+number of event 0 must be smaller than 30 times ``lead_frames``. Any frame
+left unclaimed at the end fails the run, and the last line but one reports the
+steps, the frames and the Ethernet errors.
+
+.. list-table:: Ethernet cases
+   :header-rows: 1
+
+   * - Case
+     - Events
+     - What it checks
+   * - ``udp_registers``
+     - 6
+     - at boot, ARP, STATUS, OPEN, replay and drop of requests, the register
+       map's answers, identifier order across the wrap, two hosts, 25 framing
+       faults each followed by a STATUS whose reply must come next, frames of
+       64 and 1522 bytes, and the threshold and gain table of set 0 in 18
+       requests. A probe of 64 SEED reads crosses the processing reset of a
+       5 us bunch clock loss, and the session survives it.
+   * - ``udp_readout``
+     - 46
+     - accepts of a record without a session, of records under write (latency
+       60) and a waiting record (latency 120, KEEP 6), of no event and of an
+       event past KEEP 1, with KEEP and the latency written over UDP during
+       the run, each DAQ datagram against the model's record, MISSED_ACCEPTS,
+       busy at BUSY_LEVEL 28 and 9, and SET_IN_USE on the active set
+
 Make targets
 ------------
 
@@ -466,9 +556,12 @@ Make targets
        ``top-resets`` (release runs)
    * - ``top-resets``
      - run ``clock_loss``, ``clock_loss_long`` and ``reset_sys``
+   * - ``top-ethernet``
+     - run ``udp_registers``, ``udp_readout`` and ``udp_reset``
    * - ``top-coverage``
-     - run the short and the release cases with line coverage and fail below
-       90% of the lines under ``rtl/``
+     - run the short, the release and the Ethernet cases with line coverage,
+       list the coverage of every file and fail below 90% of the lines under
+       ``rtl/``
    * - ``top-selftest``
      - build the stand-in simulation and run the self-test
    * - ``top-selftest-cases``
@@ -493,9 +586,12 @@ No case exercises the following yet.
 * A system reset without a processing reset, and a processing reset without
   a clock move. The node has no reset pin, so both are left to the unit
   testbenches.
-* A reset of the MAC receive domain with traffic on RGMII. It follows the
-  system reset in ``reset_sys``, but the receive interface stays idle.
+* A reset of the MAC receive domain alone. It follows the system reset in
+  ``udp_reset``, which has no pin of its own.
 * Links that are disabled or lose alignment during a run (link down flag).
-* L1A, readout, busy, the DAQ datagram and the register protocol over RGMII,
-  which the testbench leaves idle.
+* Tables other than the threshold and gain table of set 0 loaded over UDP.
+  The other tables are loaded through the test port.
+* Which frame is lost when the MAC receive buffer overflows, the TIMEOUT
+  status of an access, a DAQ datagram cut short by a system reset, and the
+  readout across a system reset.
 * Gate-level runs of the cases on the synthesized netlist.

@@ -10,6 +10,7 @@ TOP_CASE       ?= smoke
 TOP_LIST       ?= smoke lane_maxima overflow latency_skew
 TOP_FULL_LIST  ?= full_rate compact_patch reload clock_loss clock_loss_long reset_sys
 TOP_RESET_LIST ?= clock_loss clock_loss_long reset_sys
+TOP_ETH_LIST   ?= udp_registers udp_readout udp_reset
 
 TOP_RTL_DEFAULT = rtl/l1t_pkg.sv $(filter-out rtl/l1t_pkg.sv rtl/io_shell_top.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL        ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(TOP_RTL_DEFAULT))
@@ -20,7 +21,7 @@ TOP_MAIN    := tb/top/tb_main.cpp
 TOP_VFLAGS  := --cc --exe --build --timing -j 0 --top-module tb_top -DL1T_TEST_PORT \
                -Wno-ZERODLY -Wno-MULTITOP -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY
 
-.PHONY: top-stub top-sim top-cases top-run top-smoke top-run-list top-full top-resets top-coverage top-selftest top-selftest-cases
+.PHONY: top-stub top-sim top-cases top-run top-smoke top-run-list top-full top-resets top-ethernet top-coverage top-selftest top-selftest-cases
 
 # simulators; rtl warnings are left to the lint target and do not stop a simulation build
 
@@ -69,6 +70,9 @@ top-full:
 top-resets:
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_RESET_LIST)"
 
+top-ethernet:
+	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_ETH_LIST)"
+
 # line coverage of the rtl over a list of cases
 
 TOP_COVER_MIN ?= 90
@@ -82,12 +86,17 @@ $(TOP_BUILD)/cover/Vtb_top: $(TOP_TB) $(TOP_MAIN) $(TOP_RTL) $(TOP_MODELS)
 top-coverage: $(TOP_BUILD)/cover/Vtb_top
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/cover/data
 	@rm -f $(TOP_BUILD)/cover/data/*.dat
-	@for name in $(TOP_LIST) $(TOP_FULL_LIST); do \
+	@for name in $(TOP_LIST) $(TOP_FULL_LIST) $(TOP_ETH_LIST); do \
 	  $(TOP_BUILD)/cover/Vtb_top +case=$(TOP_CASES)/$$name +coverage=$(TOP_BUILD)/cover/data/$$name.dat \
 	    > $(TOP_BUILD)/logs/cover-$$name.log 2>&1; \
 	  echo "$$name: $$(tail -n 1 $(TOP_BUILD)/logs/cover-$$name.log)"; \
 	done
 	verilator_coverage --write-info $(TOP_BUILD)/cover/total.info $(TOP_BUILD)/cover/data/*.dat
+	@awk -F '[:,]' '/^SF:/ { file = $$2 } file ~ /^rtl\// && /^DA:/ { key = file ":" $$2; \
+	    if (!(key in seen)) { seen[key] = 1; lines[file]++ } if ($$3 > 0 && !(key in hit)) { hit[key] = 1; covered[file]++ } } \
+	  END { for (file in lines) printf "%5.1f%% %5d of %5d  %s\n", 100 * covered[file] / lines[file], covered[file], lines[file], file }' \
+	  $(TOP_BUILD)/cover/total.info | sort -n > $(TOP_BUILD)/cover/files.txt
+	@cat $(TOP_BUILD)/cover/files.txt
 	@awk -F '[:,]' '/^SF:/ { file = $$2 } file ~ /^rtl\// && /^DA:/ { key = file ":" $$2; seen[key] = 1; if ($$3 > 0) hit[key] = 1 } \
 	  END { for (key in seen) { lines++; if (key in hit) covered++ } \
 	        if (lines == 0) { print "error: no rtl lines in the coverage data"; exit 1 } \

@@ -1,7 +1,8 @@
 """Cases for the top-level testbench, written from the model.
 
-A case is a directory with config.txt, links.hex, expected.hex and params.txt.
-The format is described in the Verification chapter of the documentation.
+A case is a directory with config.txt, links.hex, expected.hex and params.txt,
+and ethernet.txt for a case that uses the RGMII port. The format is described
+in the Verification chapter of the documentation.
 
     python -m l1trig.cases --out tests/cases [name ...]
     python -m l1trig.cases --stub --out build/top/cases
@@ -18,7 +19,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 from typing import Callable
 
-from . import events, formats, geometry, model, program, scheduler
+from . import ethernet, events, formats, geometry, model, program, scheduler
 
 LINKS = formats.LINKS
 LINK_BITS = formats.LINK_FRAME_BITS
@@ -49,6 +50,7 @@ class Case:
     drift: dict[int, tuple[int, int]] = field(default_factory=dict)
     errors: list[tuple[int, int, int]] = field(default_factory=list)
     options: dict[str, int | str] = field(default_factory=dict)
+    ethernet: list[str] = field(default_factory=list)
 
     def release(self) -> int:
         """RELEASE for this case's skews, link 0 being the phase reference."""
@@ -99,6 +101,10 @@ def write_case(directory: Path, case: Case, release: int | None = None) -> None:
             out.write(f"error {link} {event} {position}\n")
         for name, value in case.options.items():
             out.write(f"{name} {value}\n")
+    if case.ethernet:
+        with open(directory / "ethernet.txt", "w") as out:
+            for line in case.ethernet:
+                out.write(line + "\n")
 
 
 def spread_links(rng: random.Random, case: Case, full_skew: bool = False,
@@ -232,10 +238,10 @@ def make_setup(cabling: str = "default", map_seed: int = 1, calibration_seed: in
 
 
 def model_case(setup: Setup, batch: list, rng: random.Random, full_skew: bool = False,
-               errors: list[tuple[int, int, int]] | None = None) -> Case:
+               errors: list[tuple[int, int, int]] | None = None, drifting: int = 4) -> Case:
     frames = [event.link_frames(setup.cabling) for event in batch]
     case = Case(writes=setup.writes(), frames=frames, expected=[], errors=errors or [])
-    spread_links(rng, case, full_skew)
+    spread_links(rng, case, full_skew, drifting)
     case.expected = [setup.node.process(event_frames) for event_frames in case.corrupted()]
     return case
 
@@ -419,6 +425,418 @@ def case_reset_sys() -> Case:
     case.options["oscillator_stop"] = "3 1000"
     return case
 
+# ethernet cases
+
+HOST = ethernet.Endpoint(bytes.fromhex("020000000001"), bytes([10, 0, 0, 1]), 49152)
+OTHER_HOST = ethernet.Endpoint(bytes.fromhex("020000000002"), bytes([10, 0, 0, 2]), 50000)
+
+REG_ID = 0x000000
+REG_STATUS = 0x000002
+REG_SEED = model.REG_SEED
+REG_LINK_STATUS = 0x000100
+REG_ACCEPT_LATENCY = 0x000020
+REG_KEEP = 0x000021
+REG_BUSY_LEVEL = 0x000022
+REG_MISSED_ACCEPTS = 0x000023
+REG_ISO2 = 0x00000A
+REG_EVENT_COUNT = 0x00000D
+REG_OVERFLOW_COUNT = 0x00000E
+REG_LINK_ERROR_COUNT = 0x00000F
+REG_BC0_COUNT = 0x000010
+NODE_ID = 0x4C315447
+SENTINEL_SESSION = 0x5354
+MASKED = None
+
+
+def read(address: int) -> ethernet.Access:
+    return ethernet.Access(False, address)
+
+
+def write(address: int, data: int) -> ethernet.Access:
+    return ethernet.Access(True, address, data)
+
+
+def response_pattern(command: int, count: int, session: int, sequence: int,
+                     words: list[int | None]) -> str:
+    text = ethernet.header_words(command, count, session, sequence).hex()
+    return text + "".join("x" * 8 if word is MASKED else f"{word:08x}" for word in words)
+
+
+class Script:
+    """Steps of ethernet.txt, with the register session as the host expects the node to keep it."""
+
+    def __init__(self) -> None:
+        self.lines = [f"node {ethernet.NODE_MAC.hex()} {ethernet.NODE_IP.hex()}"]
+        self.opened = False
+        self.session = 0
+        self.last = 0
+        self.stored = ""
+        self.tag = 0
+
+    def add(self, *words) -> None:
+        self.lines.append(" ".join(str(word) for word in words))
+
+    def send(self, frame: bytes, error_byte: int | None = None) -> None:
+        if error_byte is None:
+            self.add("send", frame.hex())
+        else:
+            self.add("send_error", error_byte, frame.hex())
+
+    def request(self, host: ethernet.Endpoint, payload: bytes, **options) -> bytes:
+        frame = ethernet.udp_frame(host, ethernet.NODE, payload, **options)
+        self.send(frame)
+        return frame
+
+    def reply(self, host: ethernet.Endpoint, pattern: str, keyword: str = "reply") -> None:
+        self.add(keyword, host.mac.hex(), host.ip.hex(), host.port, pattern)
+
+    def status_pattern(self, session: int, sequence: int) -> str:
+        if not self.opened:
+            return response_pattern(ethernet.STATUS | ethernet.RESPONSE, 0, session, sequence, [MASKED, 0])
+        return response_pattern(ethernet.STATUS | ethernet.RESPONSE, 0, session, sequence,
+                                [(self.session << 16) | self.last, 1])
+
+    def status(self, host: ethernet.Endpoint = HOST) -> None:
+        """STATUS with a sequence number of its own, so its reply shows that nothing came before it."""
+        self.tag += 1
+        self.request(host, ethernet.status_request(SENTINEL_SESSION, self.tag))
+        self.reply(host, self.status_pattern(SENTINEL_SESSION, self.tag))
+
+    def dropped(self, frame: bytes, error_byte: int | None = None) -> None:
+        self.send(frame, error_byte)
+        self.status()
+
+    def open(self, host: ethernet.Endpoint, session: int, sequence: int) -> None:
+        self.request(host, ethernet.open_request(session, sequence))
+        self.opened, self.session, self.last = True, session, sequence
+        self.stored = response_pattern(ethernet.OPEN | ethernet.RESPONSE, 0, session, sequence, [])
+        self.reply(host, self.stored)
+
+    def access(self, host: ethernet.Endpoint, accesses: list[ethernet.Access],
+               results: list[tuple[int, int | None]], answer: bool = True) -> bytes:
+        """Next ACCESS of the session, executed, with the expected status and read data of each
+        access. Without answer the reply step is left to the caller."""
+        if len(results) != len(accesses):
+            raise ValueError("one result per access")
+        sequence = (self.last + 1) & 0xFFFF
+        frame = self.request(host, ethernet.access_request(self.session, sequence, accesses))
+        words = []
+        for access, (status, data) in zip(accesses, results):
+            words += [status, 0 if access.write or status != ethernet.OK else data]
+        self.last = sequence
+        self.stored = response_pattern(ethernet.ACCESS | ethernet.RESPONSE, len(accesses), self.session,
+                                       sequence, words)
+        if answer:
+            self.reply(host, self.stored)
+        return frame
+
+    def replayed(self, host: ethernet.Endpoint, payload: bytes) -> None:
+        self.request(host, payload)
+        self.reply(host, self.stored)
+
+    def table(self, host: ethernet.Endpoint, writes: list[tuple[int, int]]) -> None:
+        for first in range(0, len(writes), ethernet.MAX_ACCESSES):
+            chunk = writes[first:first + ethernet.MAX_ACCESSES]
+            self.access(host, [write(address, data) for address, data in chunk],
+                        [(ethernet.OK, None)] * len(chunk))
+
+
+def status_frame(host: ethernet.Endpoint, size: int | None = None, **options) -> bytes:
+    """STATUS request, padded or cut to size bytes with a correct FCS."""
+    frame = ethernet.udp_frame(host, ethernet.NODE, ethernet.status_request(1, 1), **options)
+    if size is None:
+        return frame
+    body = frame[:-4]
+    body = body[:size - 4] if size - 4 <= len(body) else body + bytes(size - 4 - len(body))
+    return body + ethernet.fcs(body)
+
+
+def unpadded(frame: bytes) -> bytes:
+    """The frame without the zeros that pad it to the minimum size."""
+    length = 14 + int.from_bytes(frame[16:18], "big")
+    return frame[:length] + ethernet.fcs(frame[:length])
+
+
+def udp_with(host: ethernet.Endpoint, payload: bytes, destination: ethernet.Endpoint | None = None,
+             **options) -> bytes:
+    return ethernet.udp_frame(host, destination or ethernet.NODE, payload, **options)
+
+
+def framing_faults(script: Script, host: ethernet.Endpoint) -> None:
+    """Frames that the node must drop, each followed by a STATUS whose reply must come next."""
+    node = ethernet.NODE
+    session, sequence = script.session, (script.last + 1) & 0xFFFF
+    good = ethernet.access_request(session, sequence, [read(REG_ID)])
+
+    # fcs, receive error, size
+    frame = udp_with(host, good)
+    script.dropped(frame[:-1] + bytes([frame[-1] ^ 0x01]))
+    script.dropped(frame, error_byte=30)
+    script.dropped(unpadded(status_frame(host)))
+    script.dropped(status_frame(host, ethernet.MIN_FRAME - 1))
+    script.dropped(status_frame(host, ethernet.MAX_FRAME + 1))
+    for size in (ethernet.MIN_FRAME, ethernet.MAX_FRAME):
+        script.send(status_frame(host, size))
+        script.reply(host, script.status_pattern(1, 1))
+
+    # addresses and ports
+    script.dropped(udp_with(host, good, ethernet.Endpoint(bytes.fromhex("024c31000008"), node.ip, node.port)))
+    script.dropped(udp_with(host, good, ethernet.Endpoint(ethernet.BROADCAST, node.ip, node.port)))
+    script.dropped(udp_with(host, good, ethernet.Endpoint(node.mac, bytes([10, 0, 0, 8]), node.port)))
+    script.dropped(udp_with(host, good, ethernet.Endpoint(node.mac, node.ip, ethernet.DAQ_PORT)))
+
+    # ipv4 header
+    script.dropped(udp_with(host, good, checksum=0x1234))
+    script.dropped(udp_with(host, good, version_ihl=0x46))
+    script.dropped(udp_with(host, good, protocol=6))
+    script.dropped(udp_with(host, good, fragment=0x2000))
+    script.dropped(udp_with(host, good, fragment=0x0001))
+    frame = udp_with(host, good)
+    body = frame[:12] + b"\x86\xdd" + frame[14:-4]
+    script.dropped(body + ethernet.fcs(body))
+
+    # frame shorter than its ip length, and long enough not to be a runt
+    longer = ethernet.access_request(session, sequence, [read(REG_ID)] * 4)
+    body = udp_with(host, longer)[:14 + 20 + 8 + len(longer) - 8]
+    script.dropped(body + ethernet.fcs(body))
+
+    # register datagram
+    bad_protocol = bytearray(good)
+    bad_protocol[1] ^= 0x01
+    script.dropped(udp_with(host, bytes(bad_protocol)))
+    script.dropped(udp_with(host, ethernet.header_words(5, 0, session, sequence)))
+    script.dropped(udp_with(host, ethernet.header_words(ethernet.ACCESS, 0, session, sequence)))
+    too_many = ethernet.header_words(ethernet.ACCESS, 65, session, sequence) + bytes(8 * 65)
+    script.dropped(udp_with(host, too_many))
+    script.dropped(udp_with(host, good + bytes(8)))
+    script.dropped(udp_with(host, ethernet.header_words(ethernet.ACCESS, 2, session, sequence) + good[8:]))
+    script.dropped(udp_with(host, ethernet.header_words(ethernet.OPEN, 1, session + 1, sequence)))
+    script.dropped(udp_with(host, ethernet.status_request(1, 1) + bytes(4)))
+
+    # the good frame still executes with the sequence number that the faults carried
+    script.access(host, [read(REG_ID)], [(ethernet.OK, NODE_ID)])
+
+
+def register_protocol(script: Script) -> None:
+    """Sessions, sequence numbers, replay and drop, and the register map as the node answers it."""
+    # arp
+    script.send(ethernet.arp_request(HOST))
+    script.add("arp", ethernet.arp_reply(HOST).hex())
+    script.send(ethernet.arp_request(OTHER_HOST, destination=ethernet.NODE_MAC))
+    script.add("arp", ethernet.arp_reply(OTHER_HOST).hex())
+    script.send(ethernet.arp_request(HOST, target_ip=bytes([10, 0, 0, 8])))
+    script.status()
+    script.add("quiet")
+
+    # no session yet
+    script.status()
+    script.dropped(udp_with(HOST, ethernet.access_request(0x0100, 1, [read(REG_ID)])))
+
+    script.open(HOST, 0x0100, 0x0010)
+    script.status()
+
+    # register map at boot, before any configuration
+    accesses = [read(REG_ID), write(REG_SEED, 0x55), read(REG_SEED), read(0x010000), write(REG_ID, 1),
+                read(0x000011), write(0x000003, 90), read(0x000003), write(REG_KEEP, 0), read(REG_KEEP),
+                write(REG_KEEP, 7), read(REG_KEEP), read(REG_BUSY_LEVEL), read(REG_ACCEPT_LATENCY),
+                read(0x00000B), read(0x000001), read(REG_STATUS), read(REG_LINK_STATUS + 31),
+                read(REG_LINK_STATUS + 32), write(0x010800 + 143, 0), write(0x010800 + 144, 0),
+                write(0x020800 + 71, 0), write(0x020800 + 72, 0), write(0x044000 + 16 * 575 + 9, 0),
+                write(0x044000 + 16 * 576, 0), write(0x044000 + 10, 0), write(0x100000 + 2 * 128 * 2, 0),
+                write(0x100000 + 2 * 128 * 3, 0), read(0x800000)]
+    results = [(ethernet.OK, NODE_ID), (ethernet.OK, None), (ethernet.OK, 0x55), (ethernet.BAD_ADDRESS, None),
+               (ethernet.BAD_ADDRESS, None), (ethernet.BAD_ADDRESS, None), (ethernet.BAD_ADDRESS, None),
+               (ethernet.OK, 0), (ethernet.OK, None), (ethernet.OK, 6), (ethernet.OK, None), (ethernet.OK, 6),
+               (ethernet.OK, 9), (ethernet.OK, 0), (ethernet.OK, 0xFFFFFFFF), (ethernet.OK, 0),
+               (ethernet.OK, MASKED), (ethernet.OK, MASKED), (ethernet.BAD_ADDRESS, None), (ethernet.OK, None),
+               (ethernet.BAD_ADDRESS, None), (ethernet.OK, None), (ethernet.BAD_ADDRESS, None),
+               (ethernet.OK, None), (ethernet.BAD_ADDRESS, None), (ethernet.BAD_ADDRESS, None),
+               (ethernet.OK, None), (ethernet.BAD_ADDRESS, None), (ethernet.BAD_ADDRESS, None)]
+    executed = script.access(HOST, accesses, results)
+    first = script.last
+
+    # a repeat is answered from the stored response and not executed
+    script.replayed(HOST, ethernet.access_request(0x0100, first, [write(REG_SEED, 0x77)]))
+    script.access(HOST, [read(REG_SEED)], [(ethernet.OK, 0x55)])
+
+    # write 7 sets 10, its retry, write 8 sets 20, and a late copy of 7 is dropped
+    seven = ethernet.access_request(0x0100, script.last + 1, [write(REG_SEED, 10)])
+    script.access(HOST, [write(REG_SEED, 10)], [(ethernet.OK, None)])
+    script.replayed(HOST, seven)
+    script.access(HOST, [write(REG_SEED, 20)], [(ethernet.OK, None)])
+    script.dropped(udp_with(HOST, seven))
+    script.access(HOST, [read(REG_SEED)], [(ethernet.OK, 20)])
+
+    # numbers ahead or behind, and another identifier
+    script.dropped(udp_with(HOST, ethernet.access_request(0x0100, script.last + 2, [write(REG_SEED, 1)])))
+    script.dropped(udp_with(HOST, ethernet.access_request(0x0100, script.last - 1, [write(REG_SEED, 2)])))
+    script.dropped(udp_with(HOST, ethernet.access_request(0x0101, script.last + 1, [write(REG_SEED, 3)])))
+    script.dropped(udp_with(HOST, executed))
+
+    # open of the current session replays, any other number of it or an older one is dropped
+    script.replayed(HOST, ethernet.open_request(0x0100, script.last))
+    script.dropped(udp_with(HOST, ethernet.open_request(0x0100, 0x0010)))
+    script.dropped(udp_with(HOST, ethernet.open_request(0x00FF, script.last + 1)))
+    script.access(HOST, [read(REG_SEED)], [(ethernet.OK, 20)])
+
+    # a repeat that arrives while its request executes waits and gets the stored response
+    burst = [write(REG_SEED, 30)] + [read(REG_SEED)] * 20
+    repeat = script.access(HOST, burst, [(ethernet.OK, None)] + [(ethernet.OK, 30)] * 20, answer=False)
+    script.send(repeat)
+    script.reply(HOST, script.stored)
+    script.reply(HOST, script.stored)
+
+    # a second host opens a newer session, and replies go to the sender of each request
+    script.open(OTHER_HOST, 0x0200, 0xFFFE)
+    script.status(HOST)
+    script.replayed(HOST, ethernet.open_request(0x0200, 0xFFFE))
+    script.access(OTHER_HOST, [read(REG_SEED)], [(ethernet.OK, 30)])
+    script.access(HOST, [read(REG_ID)], [(ethernet.OK, NODE_ID)])
+    if script.last != 0:
+        raise RuntimeError("the sequence number did not wrap")
+
+    # identifiers in serial-number order, across the wrap
+    script.dropped(udp_with(HOST, ethernet.open_request(0x8200, 5)))
+    script.open(HOST, 0x81FF, 5)
+    script.dropped(udp_with(HOST, ethernet.open_request(0x0200, 6)))
+    script.open(HOST, 0xFFF0, 0x7000)
+    script.open(HOST, 0x0005, 0x8000)
+    script.access(HOST, [read(REG_SEED)], [(ethernet.OK, 30)])
+
+    # the longest request
+    script.access(HOST, [read(REG_ID)] * ethernet.MAX_ACCESSES, [(ethernet.OK, NODE_ID)] * ethernet.MAX_ACCESSES)
+
+
+def case_udp_registers() -> Case:
+    """Register protocol over RGMII at boot, the threshold and gain table of set 0
+    loaded through it, a probe across the processing reset of a 5 us bunch clock
+    loss, and the session kept through that reset."""
+    setup = make_setup()
+    source = generator(setup, 31)
+    batch = [source.event(electrons=2, jets=1) for _ in range(6)]
+    case = model_case(setup, batch, random.Random(31), drifting=0)
+    calibration = setup.config.calibration_writes(0)
+    through_udp = {address for address, _ in calibration}
+    case.writes = [(address, data) for address, data in case.writes if address not in through_udp]
+    case.options["clock_loss"] = "4 5000"
+
+    script = Script()
+    script.add("boot")
+    register_protocol(script)
+    framing_faults(script, HOST)
+    script.table(HOST, calibration)
+    script.add("silent", 5)
+
+    probe = [read(REG_SEED)] * ethernet.MAX_ACCESSES
+    script.last = (script.last + 1) & 0xFFFF
+    script.add("probe", ethernet.udp_frame(HOST, ethernet.NODE,
+                                          ethernet.access_request(script.session, script.last, probe)).hex())
+    script.add("end")
+    script.reply(HOST, response_pattern(ethernet.ACCESS | ethernet.RESPONSE, len(probe), script.session,
+                                        script.last, [ethernet.OK, setup.config.seed] * len(probe)),
+                 keyword="probe_reply")
+    script.access(HOST, [read(REG_SEED), read(REG_ID)], [(ethernet.OK, setup.config.seed), (ethernet.OK, NODE_ID)])
+    script.status()
+    case.ethernet = script.lines
+    return case
+
+
+READOUT_FIRST_BUNCH = 40
+
+
+def case_udp_readout() -> Case:
+    """Accepts read out as DAQ datagrams: without a session, pinned and waiting
+    records, an accept of no event and one of an event past KEEP, with the
+    accept latency and KEEP changed over UDP during the run, then busy and
+    MISSED_ACCEPTS."""
+    setup = make_setup()
+    source = events.EventGenerator(setup.cmap, setup.cabling, setup.config.calibration, seed=32,
+                                   pileup=20.0, first_bunch=READOUT_FIRST_BUNCH)
+    batch = [source.event(electrons=2, jets=1) for _ in range(46)]
+    case = model_case(setup, batch, random.Random(32), errors=[(5, 24, 100)])
+    case.writes.append((REG_ACCEPT_LATENCY, 60))
+    case.options["lead_frames"] = 4
+    results = [setup.node.process_event(frames) for frames in case.corrupted()]
+    if not results[24].link_errors >> 5 & 1:
+        raise RuntimeError("the bit error does not mark link 5 in the record of event 24")
+    if any(result.evaluation.overflow for result in results):
+        raise RuntimeError("an event overflows the candidate table")
+
+    script = Script()
+    script.add("ecr", 0)
+    # event 0 before any session, events 24 and 25 pinned, 26 names no event,
+    # 30 is past KEEP 1, and 44 is waiting when its accept comes
+    for event, delay in ((0, 60), (24, 60), (25, 60), (26, 75), (30, 120), (44, 120)):
+        script.add("accept", event, delay)
+
+    script.add("boot")
+    script.status()
+    script.add("run")
+    script.add("at", 20)
+    script.open(HOST, 0x0300, 0x0100)
+    script.add("at", 22)
+    script.access(HOST, [write(0x010000, 0), write(0x010800, 0), read(0x000001), read(REG_ACCEPT_LATENCY),
+                         read(REG_KEEP)],
+                  [(ethernet.SET_IN_USE, None), (ethernet.OK, None), (ethernet.OK, 1), (ethernet.OK, 60),
+                   (ethernet.OK, 6)])
+    script.add("at", 29)
+    script.access(HOST, [write(REG_KEEP, 1), write(REG_ACCEPT_LATENCY, 120), read(REG_KEEP),
+                         read(REG_ACCEPT_LATENCY)],
+                  [(ethernet.OK, None), (ethernet.OK, None), (ethernet.OK, 1), (ethernet.OK, 120)])
+    script.add("at", 36)
+    script.access(HOST, [write(REG_KEEP, 6), read(REG_KEEP)], [(ethernet.OK, None), (ethernet.OK, 6)])
+
+    script.add("end")
+    for count, event in enumerate((24, 25, 44)):
+        record = model.readout_record(results[event], event).to_bytes()
+        script.add("record", HOST.mac.hex(), HOST.ip.hex(), ethernet.daq_payload(count, record).hex())
+    script.access(HOST, [read(REG_MISSED_ACCEPTS), write(REG_ISO2, 0x00030004), read(REG_ISO2),
+                         read(REG_EVENT_COUNT), read(REG_OVERFLOW_COUNT), read(REG_LINK_ERROR_COUNT),
+                         read(REG_BC0_COUNT)],
+                  [(ethernet.OK, 1), (ethernet.OK, None), (ethernet.OK, 0x00030004), (ethernet.OK, MASKED),
+                   (ethernet.OK, MASKED), (ethernet.OK, MASKED), (ethernet.OK, MASKED)])
+    script.add("busy", 0)
+    script.access(HOST, [write(REG_BUSY_LEVEL, 28)], [(ethernet.OK, None)])
+    script.add("busy", 1)
+    script.access(HOST, [write(REG_BUSY_LEVEL, 9), read(REG_BUSY_LEVEL)], [(ethernet.OK, None), (ethernet.OK, 9)])
+    script.add("busy", 0)
+    # no event after the case's own raises a flag, so both counters stay at zero after the clear
+    script.access(HOST, [write(0x000001, 0x5), read(REG_MISSED_ACCEPTS), read(REG_OVERFLOW_COUNT),
+                         read(REG_LINK_ERROR_COUNT)],
+                  [(ethernet.OK, None), (ethernet.OK, 0), (ethernet.OK, 0), (ethernet.OK, 0)])
+    script.status()
+    script.add("silent", 20)
+    case.ethernet = script.lines
+    return case
+
+
+def case_udp_reset() -> Case:
+    """Oscillator stopped for 1 us between events 2 and 3 with a register session
+    open. A STATUS sent in the first cycle after the system reset must be
+    answered and show the session closed, and the old session's next request
+    is dropped until a new session is opened."""
+    setup = make_setup()
+    source = generator(setup, 33)
+    batch = [source.event(electrons=2, jets=1) for _ in range(5)]
+    case = model_case(setup, batch, random.Random(33))
+    case.options["oscillator_stop"] = "3 1000"
+
+    script = Script()
+    script.add("boot")
+    script.open(HOST, 0x0400, 0x0020)
+    script.access(HOST, [read(REG_ID)], [(ethernet.OK, NODE_ID)])
+    script.add("reset")
+    script.opened = False
+    script.status()
+    script.dropped(udp_with(HOST, ethernet.access_request(script.session, script.last + 1, [read(REG_ID)])))
+    script.open(HOST, 0x0401, 0x0000)
+    script.access(HOST, [read(REG_ID)], [(ethernet.OK, NODE_ID)])
+    script.add("end")
+    script.access(HOST, [read(REG_SEED)], [(ethernet.OK, setup.config.seed)])
+    script.status()
+    case.ethernet = script.lines
+    return case
+
 
 CASES: dict[str, Callable[[], Case]] = {
     "smoke": case_smoke,
@@ -431,6 +849,9 @@ CASES: dict[str, Callable[[], Case]] = {
     "clock_loss": case_clock_loss,
     "clock_loss_long": case_clock_loss_long,
     "reset_sys": case_reset_sys,
+    "udp_registers": case_udp_registers,
+    "udp_readout": case_udp_readout,
+    "udp_reset": case_udp_reset,
 }
 
 

@@ -91,6 +91,47 @@ module tb_top;
   bit           osc_stopped = 1'b0;
   logic [31:0]  kept[logic [23:0]];
 
+  // ethernet case
+  localparam longint REPLY_TIMEOUT_PS = 100 * 1000000;
+  localparam longint ECR_LEAD = 12;
+
+  typedef struct packed {
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [15:0] port;
+    int          first;
+    int          length;
+  } received_t;
+
+  bit           ethernet_case = 1'b0;
+  string        boot_steps[$];
+  string        run_steps[$];
+  string        reset_steps[$];
+  string        end_steps[$];
+  int           boot_lines[$];
+  int           run_lines[$];
+  int           reset_lines[$];
+  int           end_lines[$];
+  logic [47:0]  node_mac = '0;
+  logic [31:0]  node_ip = '0;
+  int           accept_event[$];
+  int           accept_delay[$];
+  int           ecr_event = -1;
+  octets_t      probe_frame;
+  int           ethernet_errors = 0;
+  int           steps_done = 0;
+  int           frames_sent = 0;
+  int           frames_received = 0;
+  bit           rgmii_sending = 1'b0;
+  bit           pins_done = 1'b0;
+  bit           run_steps_done = 1'b0;
+  bit           reset_steps_done = 1'b1;
+  octets_t      received_bytes;
+  received_t    replies[$];
+  received_t    daq_datagrams[$];
+  received_t    arp_frames[$];
+  logic [15:0]  next_identification = '0;
+
   for (genvar k = 0; k < LINKS; k++) begin : line_map
     assign link_p[k] = line[k];
     assign link_n[k] = ~line[k];
@@ -119,6 +160,171 @@ module tb_top;
   end
 
   initial forever #4000 rxc = ~rxc;
+
+  // rgmii, phy side
+
+  function automatic void ethernet_error(string message);
+    if (ethernet_errors < 4 * REPORT_LIMIT) $display("error: %0t ps: ethernet: %s", $time, message);
+    ethernet_errors++;
+  endfunction
+
+  // the phy adds the clock delay, so each nibble is set up a quarter period before its rxc edge
+  task automatic rgmii_send(input octets_t frame, input int error_byte);
+    octets_t stream;
+    wait (!rgmii_sending);
+    rgmii_sending = 1'b1;
+    repeat (7) stream.push_back(8'h55);
+    stream.push_back(8'hD5);
+    foreach (frame[i]) stream.push_back(frame[i]);
+    @(negedge rxc);
+    foreach (stream[i]) begin
+      #2000;
+      rxd = stream[i][3:0];
+      rx_ctl = 1'b1;
+      @(posedge rxc);
+      #2000;
+      rxd = stream[i][7:4];
+      rx_ctl = error_byte < 0 || i != error_byte + 8;
+      @(negedge rxc);
+    end
+    #2000;
+    rxd = 4'h0;
+    rx_ctl = 1'b0;
+    repeat (GAP_BYTES) @(negedge rxc);
+    frames_sent++;
+    rgmii_sending = 1'b0;
+  endtask
+
+  function automatic logic [47:0] mac_at(int index);
+    logic [47:0] value = '0;
+    for (int i = 0; i < 6; i++) value = {value[39:0], received_bytes[index + i]};
+    return value;
+  endfunction
+
+  function automatic logic [31:0] ip_at(int index);
+    return {word_at(received_bytes, index), word_at(received_bytes, index + 2)};
+  endfunction
+
+  // node frames are checked against the framing rules here and queued by kind
+  function automatic void take_frame(const ref octets_t bytes, input int gap);
+    int preamble = 0;
+    int first;
+    int length;
+    int ip_length;
+    logic [31:0] sum = '0;
+    logic [15:0] identification;
+    logic [15:0] source_port;
+    received_t item;
+
+    frames_received++;
+    if (frames_received > 1 && gap < GAP_BYTES)
+      ethernet_error($sformatf("gap of %0d bytes before transmit frame %0d", gap, frames_received));
+    while (preamble < bytes.size() && bytes[preamble] == 8'h55) preamble++;
+    if (preamble != 7 || preamble >= bytes.size() || bytes[preamble] != 8'hD5) begin
+      ethernet_error($sformatf("transmit frame %0d: %0d preamble bytes, then %02h instead of the start delimiter",
+                               frames_received, preamble, preamble < bytes.size() ? bytes[preamble] : 8'h00));
+      if (preamble >= bytes.size() || bytes[preamble] != 8'hD5) return;
+    end
+    first = received_bytes.size();
+    for (int i = preamble + 1; i < bytes.size(); i++) received_bytes.push_back(bytes[i]);
+    length = received_bytes.size() - first;
+
+    if (length < MIN_FRAME || length > MAX_FRAME) begin
+      ethernet_error($sformatf("transmit frame %0d of %0d bytes", frames_received, length));
+      return;
+    end
+    if (!fcs_ok(received_bytes, first, length)) begin
+      ethernet_error($sformatf("transmit frame %0d has a bad FCS", frames_received));
+      return;
+    end
+    if (mac_at(first + 6) != node_mac)
+      ethernet_error($sformatf("transmit frame %0d from MAC %012h", frames_received, mac_at(first + 6)));
+    item.mac = mac_at(first);
+    item.ip = '0;
+    item.port = '0;
+    item.first = first;
+    item.length = length;
+    if (word_at(received_bytes, first + 12) == 16'h0806) begin
+      arp_frames.push_back(item);
+      return;
+    end
+    if (word_at(received_bytes, first + 12) != 16'h0800) begin
+      ethernet_error($sformatf("transmit frame %0d has EtherType %04h", frames_received, word_at(received_bytes, first + 12)));
+      return;
+    end
+
+    // ipv4 and udp
+    ip_length = int'(word_at(received_bytes, first + 16));
+    if (word_at(received_bytes, first + 14) != 16'h4500 || ip_length < 28 || 14 + ip_length > length - 4) begin
+      ethernet_error($sformatf("transmit frame %0d: IPv4 header starts %04h, length %0d in a frame of %0d bytes",
+                               frames_received, word_at(received_bytes, first + 14), ip_length, length));
+      return;
+    end
+    if (length != ((14 + ip_length < MIN_FRAME - 4) ? MIN_FRAME : 14 + ip_length + 4))
+      ethernet_error($sformatf("transmit frame %0d of %0d bytes for an IPv4 length of %0d", frames_received, length, ip_length));
+    for (int i = first + 14 + ip_length; i < first + length - 4; i++)
+      if (received_bytes[i] != 8'h00) begin
+        ethernet_error($sformatf("transmit frame %0d: padding byte %0d is %02h", frames_received, i - first, received_bytes[i]));
+        break;
+      end
+    identification = word_at(received_bytes, first + 18);
+    if (identification != next_identification)
+      ethernet_error($sformatf("transmit frame %0d: IPv4 identification %0d, expected %0d",
+                               frames_received, identification, next_identification));
+    next_identification = identification + 16'd1;
+    if (word_at(received_bytes, first + 20) != 16'h4000)
+      ethernet_error($sformatf("transmit frame %0d: flags and offset %04h", frames_received, word_at(received_bytes, first + 20)));
+    if (word_at(received_bytes, first + 22) != 16'h4011)
+      ethernet_error($sformatf("transmit frame %0d: TTL and protocol %04h", frames_received, word_at(received_bytes, first + 22)));
+    for (int i = 0; i < 20; i += 2) sum += 32'(word_at(received_bytes, first + 14 + i));
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    if (sum[15:0] != 16'hFFFF)
+      ethernet_error($sformatf("transmit frame %0d: bad IPv4 header checksum %04h", frames_received, word_at(received_bytes, first + 24)));
+    if (ip_at(first + 26) != node_ip)
+      ethernet_error($sformatf("transmit frame %0d from IP %08h", frames_received, ip_at(first + 26)));
+    if (int'(word_at(received_bytes, first + 38)) != ip_length - 20 || word_at(received_bytes, first + 40) != 16'h0000)
+      ethernet_error($sformatf("transmit frame %0d: UDP length %0d, checksum %04h", frames_received,
+                               word_at(received_bytes, first + 38), word_at(received_bytes, first + 40)));
+
+    item.ip = ip_at(first + 30);
+    item.port = word_at(received_bytes, first + 36);
+    item.first = first + 42;
+    item.length = ip_length - 28;
+    source_port = word_at(received_bytes, first + 34);
+    if (source_port == REGISTER_PORT) replies.push_back(item);
+    else if (source_port == DAQ_PORT && item.port == DAQ_PORT) daq_datagrams.push_back(item);
+    else ethernet_error($sformatf("transmit frame %0d from port %0d to port %0d", frames_received, source_port, item.port));
+  endfunction
+
+  always @(negedge phy_reset_n) next_identification = '0;
+
+  // node side, sampled a quarter period after each txc edge
+  initial begin : rgmii_receive
+    octets_t     bytes;
+    logic [3:0]  low;
+    logic        enable;
+    int          gap;
+    gap = 0;
+    forever begin
+      @(posedge txc);
+      #2000;
+      low = txd;
+      enable = tx_ctl;
+      @(negedge txc);
+      #2000;
+      if (enable !== tx_ctl) ethernet_error($sformatf("transmit error signalled, tx_ctl %b then %b", enable, tx_ctl));
+      if (enable === 1'b1) begin
+        bytes.push_back({txd, low});
+      end else if (bytes.size() > 0) begin
+        take_frame(bytes, gap);
+        bytes.delete();
+        gap = 1;
+      end else begin
+        gap++;
+      end
+    end
+  end
 
   function automatic longint crossing_ps(longint crossing);
     return BUNCH_PS / 2 + crossing * BUNCH_PS;
@@ -429,6 +635,7 @@ module tb_top;
       link_data[index] = frame;
     end
     first_bunch = link_data[0][351:340];
+    load_ethernet();
   endtask
 
   // register test port, driven and sampled on the falling edge
@@ -586,10 +793,12 @@ module tb_top;
   endtask
 
   task automatic finish_run(int passed, int failed);
-    int code = (failed > 0 || setup_errors > 0 || stream_errors > 0) ? 1 : 0;
+    int code = (failed > 0 || setup_errors > 0 || stream_errors > 0 || ethernet_errors > 0) ? 1 : 0;
+    string result = $sformatf("%0d passed, %0d failed", passed, failed);
     if (stream_errors > 0) $display("%0d output stream errors", stream_errors);
-    if (missing_frames >= 0) $display("%0d passed, %0d failed, %0d frames missing", passed, failed, missing_frames);
-    else $display("%0d passed, %0d failed", passed, failed);
+    if (missing_frames >= 0) result = {result, $sformatf(", %0d frames missing", missing_frames)};
+    if (ethernet_case) result = {result, $sformatf(", %0d ethernet errors", ethernet_errors)};
+    $display("%s", result);
     tb_finish(code);
     forever #(EVENT_PS);
   endtask
@@ -825,6 +1034,11 @@ module tb_top;
     t += LATENCY_LIMIT_PS;
     if (t > $time) #(t - $time);
     read_link_states(1'b0);
+    if (probe_frame.size() > 0) begin
+      rgmii_send(probe_frame, -1);
+      $display("%0t ps: register probe sent", $time);
+      #1000000;
+    end
     count = frames_seen;
     t = $time + 2 * EVENT_PS;
     while (frames_seen == count && $time < t) #1000;
@@ -879,6 +1093,20 @@ module tb_top;
     logic [31:0] rdata;
     int cycles = 0;
     int low = 0;
+
+    // ethernet steps from the first cycle after the system reset, which phy_reset_n shows
+    if (reset_steps.size() > 0) begin
+      fork
+        begin
+          while (phy_reset_n !== 1'b0) #1000;
+          while (phy_reset_n !== 1'b1) #1000;
+          $display("%0t ps: system reset over, ethernet steps follow", $time);
+          run_ethernet(reset_steps, reset_lines);
+          reset_steps_done = 1'b1;
+        end
+      join_none
+    end
+
     #(stop_ns * 1000);
     osc_stopped = 1'b0;
     return_ps = $time;
@@ -989,6 +1217,335 @@ module tb_top;
     read_link_states(1'b1);
   endtask
 
+  // ethernet steps
+
+  function automatic bit parse_endpoint(string mac, string ip, string port, output received_t item);
+    logic [359:0] value;
+    longint number;
+    item = '0;
+    if (!parse_hex(mac, 12, value)) return 0;
+    item.mac = value[47:0];
+    if (!parse_hex(ip, 8, value)) return 0;
+    item.ip = value[31:0];
+    if (port == "-") return 1;
+    if (!parse_int(port, number) || number < 0 || number > 65535) return 0;
+    item.port = 16'(number);
+    return 1;
+  endfunction
+
+  task automatic load_ethernet();
+    int fd;
+    string text;
+    string tokens[$];
+    string section = "";
+    octets_t data;
+    octets_t mask;
+    logic [359:0] value;
+    longint number[2];
+    received_t item;
+    int line_number = 0;
+    bit ok;
+    bit step;
+    if (!open_case_file("ethernet.txt", fd)) return;
+    ethernet_case = 1'b1;
+    while ($fgets(text, fd) > 0) begin
+      line_number++;
+      split(text, tokens);
+      if (tokens.size() == 0) continue;
+      step = 1'b1;
+      case (tokens[0])
+        "boot", "run", "reset", "end": begin
+          ok = tokens.size() == 1;
+          section = tokens[0];
+          step = 1'b0;
+        end
+        "node": begin
+          ok = tokens.size() == 3 && parse_hex(tokens[1], 12, value);
+          node_mac = value[47:0];
+          ok = ok && parse_hex(tokens[2], 8, value);
+          node_ip = value[31:0];
+          step = 1'b0;
+        end
+        "accept": begin
+          ok = tokens.size() == 3 && parse_int(tokens[1], number[0]) && parse_int(tokens[2], number[1])
+               && number[0] >= 0 && number[0] < longint'(events) && number[1] >= 0 && number[1] < longint'(ORBIT_BUNCHES);
+          if (ok) begin
+            accept_event.push_back(int'(number[0]));
+            accept_delay.push_back(int'(number[1]));
+          end
+          step = 1'b0;
+        end
+        "ecr": begin
+          ok = tokens.size() == 2 && parse_int(tokens[1], number[0]) && number[0] >= 0 && number[0] < longint'(events);
+          if (ok) ecr_event = int'(number[0]);
+          step = 1'b0;
+        end
+        "probe": begin
+          ok = tokens.size() == 2 && parse_pattern(tokens[1], probe_frame, mask) && stop_event >= 0 && !stop_oscillator;
+          step = 1'b0;
+        end
+        "send": ok = tokens.size() == 2 && parse_pattern(tokens[1], data, mask);
+        "send_error": ok = tokens.size() == 3 && parse_int(tokens[1], number[0]) && number[0] >= 0
+                           && parse_pattern(tokens[2], data, mask) && number[0] < longint'(data.size());
+        "reply", "probe_reply": ok = tokens.size() == 5 && parse_endpoint(tokens[1], tokens[2], tokens[3], item)
+                                     && parse_pattern(tokens[4], data, mask);
+        "record": ok = tokens.size() == 4 && parse_endpoint(tokens[1], tokens[2], "-", item)
+                       && parse_pattern(tokens[3], data, mask);
+        "arp": ok = tokens.size() == 2 && parse_pattern(tokens[1], data, mask);
+        "silent", "wait": ok = tokens.size() == 2 && parse_int(tokens[1], number[0]) && number[0] > 0 && number[0] <= 10000;
+        "quiet": ok = tokens.size() == 1;
+        "at": ok = tokens.size() == 2 && parse_int(tokens[1], number[0]) && number[0] >= 0
+                   && number[0] < longint'(events) && section == "run";
+        "busy": ok = tokens.size() == 2 && parse_int(tokens[1], number[0]) && (number[0] == 0 || number[0] == 1);
+        default: ok = 1'b0;
+      endcase
+      if (ok && step) begin
+        case (section)
+          "boot": begin
+            boot_steps.push_back(text);
+            boot_lines.push_back(line_number);
+          end
+          "run": begin
+            run_steps.push_back(text);
+            run_lines.push_back(line_number);
+          end
+          "reset": begin
+            reset_steps.push_back(text);
+            reset_lines.push_back(line_number);
+          end
+          "end": begin
+            end_steps.push_back(text);
+            end_lines.push_back(line_number);
+          end
+          default: ok = 1'b0;
+        endcase
+      end
+      if (!ok) setup_error($sformatf("ethernet.txt line %0d: cannot use \"%s\"", line_number, tokens[0]));
+    end
+    $fclose(fd);
+    if (node_mac == '0) setup_error("ethernet.txt gives no node line");
+    if (reset_steps.size() > 0 && !(stop_event >= 0 && stop_oscillator))
+      setup_error("ethernet.txt has reset steps, but the case stops no oscillator");
+    reset_steps_done = reset_steps.size() == 0;
+  endtask
+
+  function automatic int compare_payload(received_t item, const ref octets_t data, const ref octets_t mask,
+                                         input string where);
+    int wrong = 0;
+    if (item.length != data.size()) begin
+      ethernet_error($sformatf("%s: payload of %0d bytes, expected %0d", where, item.length, data.size()));
+      return 1;
+    end
+    for (int i = 0; i < data.size(); i++) begin
+      if ((received_bytes[item.first + i] & mask[i]) != (data[i] & mask[i])) begin
+        if (wrong < 4) $display("  word %0d byte %0d: expected %02h, received %02h", i / 4, i % 4, data[i],
+                                received_bytes[item.first + i]);
+        wrong++;
+      end
+    end
+    if (wrong > 0) ethernet_error($sformatf("%s: %0d payload bytes differ", where, wrong));
+    return wrong;
+  endfunction
+
+  function automatic void compare_destination(received_t item, received_t want, bit with_port, string where);
+    if (item.mac != want.mac || item.ip != want.ip || (with_port && item.port != want.port))
+      ethernet_error($sformatf("%s: sent to %012h %08h port %0d, expected %012h %08h%s", where, item.mac,
+                               item.ip, item.port, want.mac, want.ip, with_port ? $sformatf(" port %0d", want.port) : ""));
+  endfunction
+
+  // The probe reads one register many times across a processing reset. Each access must
+  // return its expected data or IN_RESET with zero data, the first one must complete and
+  // at least one must meet the reset.
+  function automatic void compare_probe(received_t item, const ref octets_t data, input string where);
+    int in_reset = 0;
+    int wrong = 0;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    if (item.length != data.size() || item.length < 16) begin
+      ethernet_error($sformatf("%s: probe reply of %0d bytes, expected %0d", where, item.length, data.size()));
+      return;
+    end
+    for (int i = 0; i < 8; i++) if (received_bytes[item.first + i] != data[i]) wrong++;
+    for (int i = 8; i < data.size(); i += 8) begin
+      status = {word_at(received_bytes, item.first + i), word_at(received_bytes, item.first + i + 2)};
+      rdata = {word_at(received_bytes, item.first + i + 4), word_at(received_bytes, item.first + i + 6)};
+      if (status == 32'(STATUS_IN_RESET) && rdata == '0 && i > 8) begin
+        in_reset++;
+        continue;
+      end
+      for (int j = 0; j < 8; j++) begin
+        if (received_bytes[item.first + i + j] != data[i + j]) begin
+          if (wrong < 4) $display("  access %0d: status %0d, data %08h", (i - 8) / 8, status, rdata);
+          wrong++;
+          break;
+        end
+      end
+    end
+    $display("%0t ps: probe reply, %0d of %0d accesses met the processing reset", $time, in_reset, (data.size() - 8) / 8);
+    if (wrong > 0) ethernet_error($sformatf("%s: %0d probe words or accesses differ", where, wrong));
+    if (in_reset == 0) ethernet_error($sformatf("%s: no probe access met the processing reset", where));
+  endfunction
+
+  function automatic int pending(string kind);
+    case (kind)
+      "record": return daq_datagrams.size();
+      "arp":    return arp_frames.size();
+      default:  return replies.size();
+    endcase
+  endfunction
+
+  task automatic wait_for_frame(input string kind, input string where, output bit found);
+    longint give_up = $time + REPLY_TIMEOUT_PS;
+    while (pending(kind) == 0 && $time < give_up) #100000;
+    found = pending(kind) > 0;
+    if (!found) ethernet_error($sformatf("%s: nothing received within %0d us", where, REPLY_TIMEOUT_PS / 1000000));
+  endtask
+
+  task automatic quiet_check(string where);
+    if (replies.size() > 0)
+      ethernet_error($sformatf("%s: %0d register replies that no step expects", where, replies.size()));
+    if (arp_frames.size() > 0)
+      ethernet_error($sformatf("%s: %0d ARP frames that no step expects", where, arp_frames.size()));
+    replies.delete();
+    arp_frames.delete();
+  endtask
+
+  task automatic run_ethernet(input string steps[$], input int lines[$]);
+    string tokens[$];
+    string where;
+    octets_t data;
+    octets_t mask;
+    longint number;
+    longint t;
+    received_t want;
+    received_t item;
+    bit found;
+    foreach (steps[s]) begin
+      where = $sformatf("ethernet.txt line %0d", lines[s]);
+      split(steps[s], tokens);
+      steps_done++;
+      if ($test$plusargs("show_ethernet")) $display("%0t ps: %s %s", $time, where, tokens[0]);
+      case (tokens[0])
+        "send": begin
+          void'(parse_pattern(tokens[1], data, mask));
+          rgmii_send(data, -1);
+        end
+        "send_error": begin
+          void'(parse_int(tokens[1], number));
+          void'(parse_pattern(tokens[2], data, mask));
+          rgmii_send(data, int'(number));
+        end
+        "reply", "probe_reply": begin
+          void'(parse_endpoint(tokens[1], tokens[2], tokens[3], want));
+          void'(parse_pattern(tokens[4], data, mask));
+          wait_for_frame(tokens[0], where, found);
+          if (found) begin
+            item = replies.pop_front();
+            compare_destination(item, want, 1'b1, where);
+            if (tokens[0] == "reply") void'(compare_payload(item, data, mask, where));
+            else compare_probe(item, data, where);
+          end
+        end
+        "record": begin
+          void'(parse_endpoint(tokens[1], tokens[2], "-", want));
+          void'(parse_pattern(tokens[3], data, mask));
+          wait_for_frame(tokens[0], where, found);
+          if (found) begin
+            item = daq_datagrams.pop_front();
+            compare_destination(item, want, 1'b0, where);
+            if (compare_payload(item, data, mask, where) == 0)
+              $display("%0t ps: DAQ datagram %0d equal to the record of event number %0d", $time,
+                       word_at(received_bytes, item.first + 6), {data[8], data[9], data[10][7:4]});
+          end
+        end
+        "arp": begin
+          void'(parse_pattern(tokens[1], data, mask));
+          wait_for_frame(tokens[0], where, found);
+          if (found) begin
+            item = arp_frames.pop_front();
+            void'(compare_payload(item, data, mask, where));
+          end
+        end
+        "silent": begin
+          void'(parse_int(tokens[1], number));
+          #(number * 1000000);
+          quiet_check(where);
+        end
+        "quiet": quiet_check(where);
+        "wait": begin
+          void'(parse_int(tokens[1], number));
+          #(number * 1000000);
+        end
+        "at": begin
+          void'(parse_int(tokens[1], number));
+          t = origin_ps + event_frame(int'(number)) * EVENT_PS;
+          if (t > $time) #(t - $time);
+        end
+        "busy": begin
+          void'(parse_int(tokens[1], number));
+          t = $time + 5000000;
+          while (busy !== number[0] && $time < t) #100000;
+          if (busy !== number[0]) ethernet_error($sformatf("%s: busy reads %b, expected %0d", where, busy, number));
+        end
+        default: ethernet_error($sformatf("%s: unknown step %s", where, tokens[0]));
+      endcase
+    end
+  endtask
+
+  // the processing domain leaves its last start-up reset when the node moves to the link clocks
+  task automatic wait_link_clocks();
+    logic [2:0] status;
+    logic [31:0] rdata;
+    longint deadline = $time + align_timeout_us * 1000000;
+    forever begin
+      read_register(REG_STATUS, status, rdata);
+      if (status == STATUS_OK && !rdata[2] && !rdata[7]) break;
+      if ($time > deadline) begin
+        setup_error($sformatf("node not on the link clocks %0d us after boot, STATUS %08h", align_timeout_us, rdata));
+        finish_run(0, events);
+      end
+      #1000000;
+    end
+    $display("%0t ps: on the link clocks, STATUS %02h", $time, rdata[7:0]);
+  endtask
+
+  function automatic longint event_crossing(int e);
+    return ORIGIN_BUNCH + event_frame(e) * EVENT_BUNCHES;
+  endfunction
+
+  // l1a and ecr one crossing wide, timed like bc0
+  task automatic drive_timing_pins();
+    bit l1a_at[longint];
+    bit ecr_at[longint];
+    longint last = 0;
+    longint c;
+    foreach (accept_event[i]) begin
+      c = event_crossing(accept_event[i]) + longint'(accept_delay[i]);
+      l1a_at[c] = 1'b1;
+      if (c > last) last = c;
+    end
+    if (ecr_event >= 0) begin
+      c = event_crossing(ecr_event) - ECR_LEAD;
+      ecr_at[c] = 1'b1;
+      if (c > last) last = c;
+    end
+    c = $time / BUNCH_PS + 1;
+    while (c <= last + 1) begin
+      if (c * BUNCH_PS > $time) #(c * BUNCH_PS - $time);
+      l1a = l1a_at.exists(c);
+      ecr = ecr_at.exists(c);
+      c++;
+    end
+  endtask
+
+  task automatic finish_ethernet();
+    if (daq_datagrams.size() > 0)
+      ethernet_error($sformatf("%0d DAQ datagrams that no record expects", daq_datagrams.size()));
+    quiet_check("end of the case");
+    $display("ethernet: %0d steps, %0d frames sent, %0d received, %0d errors", steps_done, frames_sent,
+             frames_received, ethernet_errors);
+  endtask
+
   // sequence
 
   initial begin : watchdog
@@ -1032,13 +1589,19 @@ module tb_top;
       finish_run(0, events);
     end
 
+    if (boot_steps.size() > 0) begin
+      wait_link_clocks();
+      run_ethernet(boot_steps, boot_lines);
+      $display("%0t ps: %0d ethernet steps at boot, %0d errors", $time, boot_steps.size(), ethernet_errors);
+    end
+
     // configuration
     foreach (config_addr[i]) begin
       register_retry(1'b1, config_addr[i], config_data[i], rdata, ok);
       if (!ok) finish_run(0, events);
     end
     $display("%0t ps: configuration loaded", $time);
-    bc0_crossing = ORIGIN_BUNCH + (current_frame() + 2) * EVENT_BUNCHES;
+    if (accept_event.size() == 0 && ecr_event < 0) bc0_crossing = ORIGIN_BUNCH + (current_frame() + 2) * EVENT_BUNCHES;
 
     // alignment
     wait_aligned(align_timeout_us * 1000000);
@@ -1067,6 +1630,26 @@ module tb_top;
     register_retry(1'b1, REG_CTRL, 32'h1, rdata, ok);
     if (!ok) finish_run(0, events);
     first_event_frame = current_frame() + lead_frames;
+
+    // bc0 placed so that the bunch count at each event's first crossing is its bunch number
+    if (accept_event.size() > 0 || ecr_event >= 0) begin
+      bc0_crossing = event_crossing(0) - longint'(first_bunch);
+      if (bc0_crossing * BUNCH_PS <= $time) begin
+        setup_error($sformatf("bunch %0d of event 0 needs BC0 before the run starts", first_bunch));
+        finish_run(0, events);
+      end
+    end
+    fork
+      begin
+        drive_timing_pins();
+        pins_done = 1'b1;
+      end
+      begin
+        run_ethernet(run_steps, run_lines);
+        run_steps_done = 1'b1;
+      end
+    join_none
+
     if (switch_event >= 0) table_switch();
     if (stop_event >= 0) begin
       stop_clock();
@@ -1081,6 +1664,11 @@ module tb_top;
     deadline += 2 * LATENCY_LIMIT_PS + EVENT_PS;
     #(deadline - $time);
     if (stop_event >= 0) read_link_states(1'b1);
+    if (ethernet_case) begin
+      wait (pins_done && run_steps_done && reset_steps_done);
+      run_ethernet(end_steps, end_lines);
+      finish_ethernet();
+    end
     check_events();
   end
 

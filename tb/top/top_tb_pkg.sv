@@ -129,4 +129,60 @@ package top_tb_pkg;
     return 1;
   endfunction
 
+  // ethernet
+  typedef byte unsigned octets_t[$];
+
+  localparam int          MIN_FRAME     = 64;
+  localparam int          MAX_FRAME     = 1522;
+  localparam int          GAP_BYTES     = 12;
+  localparam logic [15:0] REGISTER_PORT = 16'h4C31;
+  localparam logic [15:0] DAQ_PORT      = 16'h4C32;
+
+  function automatic logic [31:0] crc32(const ref octets_t data, input int first, input int count);
+    logic [31:0] crc = '1;
+    for (int i = first; i < first + count; i++) begin
+      crc ^= 32'(data[i]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // the fcs is sent least significant byte first
+  function automatic bit fcs_ok(const ref octets_t data, input int first, input int count);
+    logic [31:0] crc;
+    if (count < 4) return 0;
+    crc = crc32(data, first, count - 4);
+    for (int i = 0; i < 4; i++)
+      if (data[first + count - 4 + i] != crc[8 * i +: 8]) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [15:0] word_at(const ref octets_t data, input int index);
+    return {data[index], data[index + 1]};
+  endfunction
+
+  // hex bytes, and an x digit in a pattern matches anything
+  function automatic bit parse_pattern(string text, output octets_t data, output octets_t mask);
+    data.delete();
+    mask.delete();
+    if (text.len() == 0 || text.len() % 2 != 0) return 0;
+    for (int i = 0; i < text.len(); i += 2) begin
+      byte unsigned value = 0;
+      byte unsigned care = 0;
+      for (int j = 0; j < 2; j++) begin
+        byte c = text.getc(i + j);
+        int digit = hex_digit(c);
+        value = value << 4;
+        care = care << 4;
+        if (c == "x") continue;
+        if (digit < 0) return 0;
+        value |= byte'(digit);
+        care |= 8'h0F;
+      end
+      data.push_back(value);
+      mask.push_back(care);
+    end
+    return 1;
+  endfunction
+
 endpackage
