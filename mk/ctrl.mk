@@ -1,7 +1,7 @@
 CTRL_BUILD ?= build/ctrl
 CTRL_PKG   ?= rtl/l1t_pkg.sv
 CTRL_SEEDS ?= 1 2 3
-CTRL_RTL   := rtl/reg_cdc.sv rtl/event_timing.sv rtl/proc_regs.sv rtl/reg_bus.sv rtl/ctrl.sv
+CTRL_RTL   := rtl/copy_ff.sv rtl/reg_cdc.sv rtl/event_timing.sv rtl/proc_regs.sv rtl/reg_bus.sv rtl/ctrl.sv
 CTRL_TOPS  := reg_cdc event_timing proc_regs reg_bus ctrl
 
 .PHONY: unit ctrl-lint ctrl-sim ctrl-synth ctrl-ooc

@@ -11,8 +11,11 @@ ROUTE_FLAGS ?= --router router2
 .PHONY: synth route-seed pnr pnr-seeds pack picture pack-check sta
 
 # whole design; a stage runs again only when the content of its inputs changes
+# sums of several terms are kept as trees of two-input adders on the carry
+# chains, which alumacc would merge into full-adder trees in LUTs
 SYNTH_SCRIPT = read_slang -v $(ECP5_CELLS) --empty-blackboxes $(TOP_RTL) --top node_top; \
-  synth_ecp5 -top node_top -json $(FLOW_BUILD)/node_top.json; tee -q -o $(FLOW_BUILD)/synth_stat.txt stat
+  synth_ecp5 -top node_top -run :map_ram; maccmap -unmap; \
+  synth_ecp5 -top node_top -run map_ram: -json $(FLOW_BUILD)/node_top.json; tee -q -o $(FLOW_BUILD)/synth_stat.txt stat
 
 synth:
 	mkdir -p $(FLOW_BUILD)

@@ -1,6 +1,6 @@
 IO_BUILD   ?= build/io
 IO_PKG     ?= rtl/l1t_pkg.sv
-IO_RTL     := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/link_rx.sv rtl/link_side.sv \
+IO_RTL     := rtl/copy_ff.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/link_rx.sv rtl/link_side.sv \
               rtl/out_tx.sv rtl/clock_reset.sv rtl/io_shell_top.sv
 IO_MODELS  := $(sort $(wildcard sim/ecp5/*.sv))
 IO_CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
@@ -98,7 +98,7 @@ IO_FMAX_CHECK := import json, sys; r = json.load(open(sys.argv[1])); f = r.get('
 io-ooc:
 	mkdir -p $(IO_BUILD)/ooc
 	yosys -q -l $(IO_BUILD)/ooc/link_side.log \
-	  -p "$(IO_SLANG) $(IO_PKG) rtl/sync_2ff.sv rtl/reset_sync.sv rtl/link_rx.sv rtl/link_side.sv --top link_side; \
+	  -p "$(IO_SLANG) $(IO_PKG) rtl/copy_ff.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/link_rx.sv rtl/link_side.sv --top link_side; \
 	      synth_ecp5 -top link_side; $(IO_OOC_CUT); tee -q -o $(IO_BUILD)/ooc/link_side_stat.txt stat; \
 	      write_json $(IO_BUILD)/ooc/link_side.json"
 	yosys -q -l $(IO_BUILD)/ooc/out_tx.log \

@@ -21,7 +21,12 @@ module cand_table
   output logic [2:0]                      select_rank,
   output logic [2:0]                      select_lane,
   output logic [SLOT_BITS-1:0]            select_index,
-  output logic [KEY_BITS-1:0]             select_key
+  output logic [KEY_BITS-1:0]             select_key,
+
+  output logic                            next_load,
+  output logic                            next_valid,
+  output logic [2:0]                      next_lane,
+  output logic [SLOT_BITS-1:0]            next_index
 );
 
   localparam int DEPTH = TOP;
@@ -215,6 +220,13 @@ module cand_table
   assign take_first = {first_valid[0], first[0][INFO+2:SLOT_BITS+3]}
                       >= {first_valid[1], first[1][INFO+2:SLOT_BITS+3]};
 
+  // the values the select registers take, for copies kept beside the lanes
+  logic [KEY_BITS-1:0] next_key;
+
+  assign next_load  = !rst_proc && !send_step[4] && !send_step[0];
+  assign next_valid = take_first ? first_valid[0] : first_valid[1];
+  assign {next_key, next_lane, next_index} = take_first ? first[0] : first[1];
+
   always_ff @(posedge clk_proc) begin
     select_valid <= 1'b0;
     for (int g = 0; g < 2; g++)
@@ -226,10 +238,10 @@ module cand_table
         first[g]       <= part[g][next[g][2:0]];
         first_valid[g] <= !next[g][3] && part_valid[g][next[g][2:0]];
       end
-    if (!rst_proc && !send_step[4] && !send_step[0]) begin
-      select_valid <= take_first ? first_valid[0] : first_valid[1];
+    if (next_load) begin
+      select_valid <= next_valid;
       select_rank  <= send_step[3:1];
-      {select_key, select_lane, select_index} <= take_first ? first[0] : first[1];
+      {select_key, select_lane, select_index} <= {next_key, next_lane, next_index};
       if (take_first)
         next[0] <= next[0] + 4'd1;
       else

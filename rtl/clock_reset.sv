@@ -17,6 +17,7 @@ module clock_reset #(
   output logic        eclk_link_right,
 
   output logic        rst_proc,
+  output logic [3:0]  rst_proc_unit,
   output logic        rst_sys,
   output logic        rst_rx,
   output logic        por_proc,
@@ -302,7 +303,11 @@ module clock_reset #(
   assign on_fallback = !select_link;
 
   // processing domain
-  reset_sync reset_processing (.clk(clk_proc), .request(proc_request), .rst(rst_proc));
+  reset_sync #(.COPIES(5)) reset_processing (
+    .clk     (clk_proc),
+    .request (proc_request),
+    .rst     ({rst_proc_unit, rst_proc})
+  );
 
   sync_2ff #(.WIDTH(2)) sync_select (
     .clk(clk_proc),

@@ -102,6 +102,12 @@ module cluster
   logic [LANES-1:0]                free_valid;
   logic [LANES-1:0][SLOT_BITS-1:0] free_slot;
   logic [LANES-1:0]                read_hit;
+  logic [LANES-1:0]                lane_read_hit;
+  logic [LANES-1:0][SLOT_BITS:0]   lane_read_address;
+  logic                            select_load, load_valid;
+  logic [2:0]                      load_lane;
+  logic [SLOT_BITS-1:0]            load_index;
+  logic                            half_next;
   logic [SLOT_BITS:0]              read_address;
   logic [LANES-1:0]                flag_hit;
   logic [SLOT_BITS:0]              flag_address;
@@ -137,8 +143,8 @@ module cluster
       .key_slot     (key_slot[s]),
       .free_valid   (free_valid[s]),
       .free_slot    (free_slot[s]),
-      .read_hit     (read_hit[s]),
-      .read_address (read_address),
+      .read_hit     (lane_read_hit[s]),
+      .read_address (lane_read_address[s]),
       .read_columns (read_columns[s]),
       .flag_hit     (flag_hit[s]),
       .flag_address (flag_address),
@@ -171,8 +177,32 @@ module cluster
     .select_rank  (select_rank),
     .select_lane  (select_lane),
     .select_index (select_index),
-    .select_key   (select_key)
+    .select_key   (select_key),
+    .next_load    (select_load),
+    .next_valid   (load_valid),
+    .next_lane    (load_lane),
+    .next_index   (load_index)
   );
+
+  // Every lane reads its candidate memory through a request register of its
+  // own. One address from the position unit drove the memories of all eight
+  // lanes, 4,800 loads across the die. The copies load with the select
+  // registers, so the read takes place in the same cycle as before.
+  assign half_next = complete ? half_gathered : position_half;
+
+  always_ff @(posedge clk_proc)
+    for (int l = 0; l < LANES; l++) begin
+      lane_read_hit[l] <= select_load && load_valid && load_lane == 3'(l);
+      if (select_load && load_lane == 3'(l))
+        lane_read_address[l] <= {half_next, load_index};
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_proc)
+    if (!rst_proc && (lane_read_hit != read_hit
+                      || (select_valid && lane_read_address[select_lane] != read_address)))
+      $error("lane read request differs from the position unit's");
+`endif
 
   // position
   logic        candidate_valid;

@@ -110,7 +110,7 @@ module cluster_lane
   end
 
   logic [COLUMNS-1:0][8:0]  em1, had1;
-  logic [COLUMNS-1:0][8:0]  center_em1, core_em1, core_had1, ring_em1, ring_had1;
+  logic [COLUMNS-1:0][8:0]  center_em1, core_em1, core_had1;
   logic [COLUMNS-1:0]       b_used1, core1, center1, ring1, neighbor1, wins1;
   logic                     valid1, last1, start1, parity1, joined1;
   logic [9:0]               cell1;
@@ -149,8 +149,6 @@ module cluster_lane
       center_em1[c] = center1[c] ? em1[c] : 9'd0;
       core_em1[c]   = core1[c] ? em1[c] : 9'd0;
       core_had1[c]  = core1[c] ? had1[c] : 9'd0;
-      ring_em1[c]   = ring1[c] ? em1[c] : 9'd0;
-      ring_had1[c]  = ring1[c] ? had1[c] : 9'd0;
     end
 
   // center, first adder levels
@@ -177,7 +175,8 @@ module cluster_lane
     neighbor2  <= neighbor1;
     wins2      <= wins1;
     for (int c = 0; c < COLUMNS; c++) begin
-      ring2[2 * c]     <= 10'(ring_em1[c]) + 10'(ring_had1[c]);
+      // the ring mask becomes the synchronous reset of the sum register
+      ring2[2 * c]     <= ring1[c] ? 10'(em1[c]) + 10'(had1[c]) : 10'd0;
       ring2[2 * c + 1] <= b_used1[c] ? b_word[c] : 10'd0;
     end
     for (int j = 0; j < QUADS; j++) begin

@@ -10,6 +10,7 @@ module event_timing (
   input  logic [6:0]  release_phase,
   input  logic        switch_request,
   output logic        event_release,
+  output logic [2:0]  event_release_unit,
   output logic [6:0]  event_phase,
   output logic        phase_synchronized,
   output logic [4:0]  reference_link,
@@ -116,6 +117,13 @@ module event_timing (
     phase_before_release <= (release_phase == '0) ? 7'(LAST_PHASE) : release_phase - 1'b1;
 
   assign release_next = locked && gap_open && (event_phase == phase_before_release);
+
+  // copies of the release strobe for the link sides and the gather
+  copy_ff #(.COPIES(3)) release_copy (
+    .clk (clk_proc),
+    .d   (!rst_proc && release_next),
+    .q   (event_release_unit)
+  );
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin

@@ -1,4 +1,5 @@
 rtl/l1t_pkg.sv
+rtl/copy_ff.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/async_fifo.sv

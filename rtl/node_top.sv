@@ -48,6 +48,7 @@ module node_top
   logic clk_proc, clk_sys, clk_rx;
   logic eclk_link_left, eclk_fallback_left, eclk_link_right;
   logic rst_proc, rst_sys, rst_rx, por_proc;
+  logic [3:0] rst_proc_unit;
   logic idle_force, select_fallback;
   logic on_fallback, bunch_present, left_locked, right_locked, system_locked;
   // status copies that the register bus takes from the control unit instead
@@ -66,6 +67,7 @@ module node_top
     .eclk_fallback_left(eclk_fallback_left),
     .eclk_link_right   (eclk_link_right),
     .rst_proc          (rst_proc),
+    .rst_proc_unit     (rst_proc_unit),
     .rst_sys           (rst_sys),
     .rst_rx            (rst_rx),
     .por_proc          (por_proc),
@@ -160,6 +162,7 @@ module node_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]       link_enable;
   logic              event_release, event_parity, event_set;
+  logic [2:0]        event_release_unit;
   logic [6:0]        event_phase;
   logic [1:0]        gather_area;
   logic              overflow_event;
@@ -211,6 +214,7 @@ module node_top
     .bc0             (bc0),
     .frame_head      (frame_head),
     .event_release   (event_release),
+    .event_release_unit(event_release_unit),
     .event_phase     (event_phase),
     .event_number    (event_number),
     .event_parity    (event_parity),
@@ -239,7 +243,7 @@ module node_top
     .eclk_link      (eclk_link_left),
     .eclk_fallback  (eclk_fallback_left),
     .clk_proc       (clk_proc),
-    .rst_proc       (rst_proc),
+    .rst_proc       (rst_proc_unit[0]),
     .select_fallback(select_fallback),
     .eclk           (eclk_left),
     .sclk           (sclk_left),
@@ -249,7 +253,7 @@ module node_top
     .enable         (link_enable[15:0]),
     .realign        (realign),
     .clear_counters (clear_counters),
-    .event_release  (event_release),
+    .event_release  (event_release_unit[0]),
     .event_phase    (event_phase),
     .word           (word[15:0]),
     .result_valid   (result_valid[0]),
@@ -267,7 +271,7 @@ module node_top
     .eclk_link      (eclk_link_right),
     .eclk_fallback  (eclk_link_right),
     .clk_proc       (clk_proc),
-    .rst_proc       (rst_proc),
+    .rst_proc       (rst_proc_unit[1]),
     .select_fallback(select_fallback),
     .eclk           (eclk_right),
     .sclk           (sclk_right),
@@ -277,7 +281,7 @@ module node_top
     .enable         (link_enable[31:16]),
     .realign        (realign),
     .clear_counters (clear_counters),
-    .event_release  (event_release),
+    .event_release  (event_release_unit[1]),
     .event_phase    (event_phase),
     .word           (word[31:16]),
     .result_valid   (result_valid[1]),
@@ -312,14 +316,14 @@ module node_top
 
   gather gathering (
     .clk_proc     (clk_proc),
-    .rst_proc     (rst_proc),
+    .rst_proc     (rst_proc_unit[2]),
     .clk_sys      (clk_sys),
     .rst_sys      (rst_sys),
     .tbl_we       (tbl_we),
     .tbl_addr     (tbl_addr),
     .tbl_wdata    (tbl_wdata[17:0]),
     .link_word    (word),
-    .event_release(event_release),
+    .event_release(event_release_unit[2]),
     .event_set    (event_set),
     .gather_area  (gather_area),
     .event_parity (event_parity),
@@ -336,7 +340,7 @@ module node_top
 
   cluster clustering (
     .clk_proc      (clk_proc),
-    .rst_proc      (rst_proc),
+    .rst_proc      (rst_proc_unit[3]),
     .clk_sys       (clk_sys),
     .rst_sys       (rst_sys),
     .tbl_we        (tbl_we),

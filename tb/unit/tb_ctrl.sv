@@ -71,6 +71,7 @@ module tb_ctrl;
   logic              bc0 = 1'b0;
   logic [31:0]       frame_head = '0;
   logic              event_release;
+  logic [2:0]        event_release_unit;
   logic [6:0]        event_phase;
   logic [31:0]       event_number;
   logic              event_parity;
@@ -427,6 +428,8 @@ module tb_ctrl;
       if (event_release != model_release)
         fail($sformatf("event_release %0d, expected %0d at phase %0d", event_release, model_release,
                        model_phase));
+      if (event_release_unit != {3{event_release}})
+        fail($sformatf("event_release copies %b, event_release %0d", event_release_unit, event_release));
       if (read_set != model_read_set)
         fail($sformatf("read_set %0d, expected %0d", read_set, model_read_set));
       if (dut.u_timing.switch_busy != model_busy)
