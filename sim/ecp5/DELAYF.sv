@@ -30,7 +30,18 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? tap == 0 : tap == 127;
 
+  // one process per edge keeps every edge when the delay exceeds the bit
+  // time, where an intra-assignment delay lost edges in Verilator
+  initial Z = 1'b0;
+
   always @(A)
-    Z <= #(tap * TAP_PS) A;
+    fork
+      automatic logic value = A;
+      automatic int   delay = tap * TAP_PS;
+      begin
+        #(delay);
+        Z = value;
+      end
+    join_none
 
 endmodule

@@ -117,6 +117,24 @@ module tb_prims;
     end
   endtask
 
+  // four edges 1041 ps apart, all inside the 3175 ps of the last tap
+  int delay_edges = 0;
+
+  always @(delay_out)
+    delay_edges++;
+
+  task automatic burst_through_delay(output int edges);
+    int start_count;
+    #5000;
+    start_count = delay_edges;
+    repeat (4) begin
+      delay_in = !delay_in;
+      #1041;
+    end
+    #5000;
+    edges = delay_edges - start_count;
+  endtask
+
   task automatic measure_delay(output realtime delay);
     realtime start;
     #5000;
@@ -230,6 +248,7 @@ module tb_prims;
 
   initial begin
     realtime delay_0, delay_10, delay_back, delay_max, delay_load;
+    int      burst_edges;
     realtime first_sclk;
     int count_before;
 
@@ -302,6 +321,8 @@ module tb_prims;
     measure_delay(delay_max);
     check(delay_max == 127 * 25, "DELAYF stops at tap 127");
     check(cflag == 1'b1, "DELAYF CFLAG at the upper limit");
+    burst_through_delay(burst_edges);
+    check(burst_edges == 4, "DELAYF keeps every edge of a burst shorter than its delay");
     #1000 loadn = 1'b0;
     #1000 loadn = 1'b1;
     measure_delay(delay_load);
