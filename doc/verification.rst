@@ -548,7 +548,8 @@ Make targets
      - build the RTL simulation if needed and run one case, log in
        ``build/top/logs``
    * - ``top-smoke``
-     - run ``smoke``
+     - run ``smoke`` (a CRC error) and ``reset_sys`` (a system reset and a
+       move through the fallback clocks), the run in CI
    * - ``top-run-list TOP_LIST="a b"``
      - run a list of cases, default ``smoke lane_maxima overflow latency_skew``
    * - ``top-full``

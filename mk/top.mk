@@ -52,8 +52,10 @@ top-run: $(TOP_BUILD)/node/Vtb_top
 	@$(TOP_BUILD)/node/Vtb_top +case=$(TOP_CASES)/$(TOP_CASE) > $(TOP_BUILD)/logs/$(TOP_CASE).log 2>&1; \
 	  status=$$?; cat $(TOP_BUILD)/logs/$(TOP_CASE).log; exit $$status
 
+# smoke has a CRC error, reset_sys stops the oscillator and so resets the
+# system domain and moves the processing clock to the fallback and back
 top-smoke:
-	$(MAKE) -f mk/top.mk top-run TOP_CASE=smoke
+	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="smoke reset_sys"
 
 top-run-list: $(TOP_BUILD)/node/Vtb_top
 	@mkdir -p $(TOP_BUILD)/logs

@@ -12,8 +12,10 @@ Ethernet and IP
 ---------------
 
 The MAC and IPv4 addresses of the node are inputs of the Ethernet block, set at
-the top level. The block runs at 1 Gb/s only. The PHY must add the RGMII clock
-delay in both directions, so the receive data is sampled on the edges of
+the top level by the parameters ``NODE_MAC`` (02:4C:31:00:00:07) and
+``NODE_IP`` (10.0.0.7) of ``node_top``. Every node built from one image
+therefore has the same addresses. The block runs at 1 Gb/s only. The PHY must
+add the RGMII clock delay in both directions, so the receive data is sampled on the edges of
 ``rxc`` and ``txc`` is sent edge-aligned with the transmit data.
 
 .. list-table:: Frames the node takes

@@ -56,8 +56,8 @@ was run on.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 7 top-level cases, 266 events, every frame equal, on f055113 and 3cc07f4 (runs/top-01-cases.md) |
-| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation | 136.8 to 137.9 cycles, spread below 0.4 ns within a case, the same before and after a clock loss (runs/top-01-cases.md, runs/top-03-recovery.md) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on 69194c6 (runs/top-04-ethernet.md) |
+| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 15) | 136.8 to 137.9 cycles, spread below 0.4 ns within a case, the same before and after a clock loss (runs/top-03-recovery.md, commit 69194c6) |
 | no event lost on the compact-patch cabling | met in simulation | 120 of 120 on f055113 (runs/top-01-cases.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
 | live table switch without mixing configurations | met in simulation | reload case, 12 of 12 (runs/top-01-cases.md) |
@@ -65,8 +65,9 @@ was run on.
 | every port has its pin and I/O standard | met | 93 pins checked against the package database (flow/pinplan.py) |
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
+| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset, every datagram checked (runs/top-04-ethernet.md) |
 | every clock met on the full device, hold too, four seeds | not met | placed on four seeds, estimate clk_proc 35 MHz, not yet routed (runs/pnr-02-fit.md) |
-| 90% line coverage | not met | 82.3% on c4adf62 |
+| 90% line coverage | met | 98.1% of `rtl/` lines over 13 cases on 69194c6 (runs/top-04-ethernet.md) |
 | gate-level smoke test and four-state run of the node | open | passes on the gather unit only (known issue 5) |
 | field upgrade | not started | known issue 9 |
 
@@ -90,10 +91,11 @@ test are listed as well as targets not met.
    11,200 (with the read crossbar, 32,500 against 25,600). The whole node
    measures 61,540 LUT4-equivalents against the estimate of 48,500. The
    estimates are not targets, and no logic was cut or added to meet them.
-4. Line coverage is below the 90% target: 82.3% of `rtl/` lines over the ten
-   top-level cases on c4adf62 (`make top-coverage`). It is low in the
-   Ethernet units, because the top-level testbench loads tables through the
-   test port and leaves the RGMII side idle.
+4. Every node built from one image answers on the same MAC and IPv4
+   address (parameters `NODE_MAC` and `NODE_IP` of `node_top`), and the
+   specification gives no per-node address source. The Ethernet cases also
+   left open which frame is lost when the receive buffer overflows and what
+   word 2 of a STATUS reply holds without a session.
 5. Gate-level runs of the whole node did not finish: Icarus had not compiled
    the `node_top` netlist after 47 minutes, nor Verilator its smoke test. The
    four-state run and the smoke test on a netlist pass for the gather unit
@@ -112,10 +114,9 @@ test are listed as well as targets not met.
    DCSC modes, DP16KD modes) was written from the device documentation as
    understood, not checked against the documentation text, because the
    search of the documentation did not return those pages. Under Verilator
-   the DELAYF model loses edges once its delay exceeds one bit, so taps
-   above about 83 always fail, and the `+iddr_window` setting of the IDDRX2F
-   model has no effect, so no Verilator run closes the eye around the
-   sampling edge.
+   the `+iddr_window` setting of the IDDRX2F model has no effect, so no
+   Verilator run closes the eye around the sampling edge. (The DELAYF model
+   lost edges above tap 83 under Verilator until 69194c6.)
 9. The field upgrade (pileup subtraction, third isolation working point) is
    not started. The formats keep room for it: the ring area field of the
    program, the isolation flag 2 of the candidate and the ISO2 register.
@@ -130,3 +131,9 @@ test are listed as well as targets not met.
     committed; every run since reads the committed table.
 14. The out-of-context runs cut each unit at its ports, so paths that cross
     unit boundaries are timed only in the full-device runs.
+15. The event phase follows the word boundary of the reference link, so the
+    latency is the same for every event while the links stay aligned, but a
+    new alignment (power-up, `CTRL.REALIGN`, a link that loses its lock) can
+    move it by one cycle. `full_rate` gave 136.79 cycles before the DELAYF
+    model was corrected and 137.79 after, because its reference link locked
+    at another tap.
