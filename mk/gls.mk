@@ -3,11 +3,22 @@ GLS_TOP     ?= gather
 GLS_DATA    := $(shell yosys-config --datdir 2>/dev/null)
 GLS_NETLIST ?= $(GLS_BUILD)/$(GLS_TOP)_netlist.v
 GLS_MODELS  ?= $(sort $(wildcard sim/ecp5/*.v)) $(sort $(wildcard sim/ecp5/*.sv))
+GLS_JOBS    ?= 3
+GLS_OPT     ?= -O1
+
+# The simulators run a copy of the netlist in which every LUT4, PFUMX, L6MUX21
+# and CCU2C is written as the ?: tree of its library model, with the INIT bits
+# as constants, and every TRELLIS_FF is an instance of the library model with
+# its generate blocks resolved (flow/lean_netlist.py). Icarus elaborates the
+# generate blocks of the library TRELLIS_FF in a time that grows with the
+# square of the flip-flop count, which left the node netlist unelaborated.
+# Set GLS_SIM_NETLIST to GLS_NETLIST to simulate the library cells instead.
+GLS_SIM_NETLIST ?= $(GLS_BUILD)/$(GLS_TOP)_lean.v
 
 # cells_sim.v declares DP16KD as an empty box, so its two behavioural parts are read alone
 GLS_LIBRARY := $(GLS_DATA)/ecp5/common_sim.vh $(GLS_DATA)/ecp5/ccu2c_sim.vh
 
-.PHONY: gls gls-netlist gls-xcheck gls-smoke gls-ebr gls-selftest
+.PHONY: gls gls-netlist gls-lean gls-xcheck gls-smoke gls-ebr gls-selftest
 
 gls:
 	$(MAKE) --no-print-directory gls-ebr
@@ -55,9 +66,15 @@ gls-netlist:
 	rm -f $(GLS_NETLIST)
 	yosys -q -l $(GLS_BUILD)/$(GLS_TOP)_synth.log \
 	  -p "read_slang -v $(GLS_DATA)/ecp5/cells_bb.v --empty-blackboxes $(GLS_DEFINES) $(GLS_RTL) --top $(GLS_TOP); \
-	      synth_ecp5 -top $(GLS_TOP); tee -q -o $(GLS_BUILD)/$(GLS_TOP)_stat.txt stat; \
+	      synth_ecp5 -top $(GLS_TOP) -run :map_ram; maccmap -unmap; synth_ecp5 -top $(GLS_TOP) -run map_ram:; \
+	      tee -q -o $(GLS_BUILD)/$(GLS_TOP)_stat.txt stat; \
 	      write_verilog -noattr $(GLS_NETLIST)"
 	@grep -E '^ +[0-9]+ +[A-Z][A-Z0-9_]+$$' $(GLS_BUILD)/$(GLS_TOP)_stat.txt
+
+gls-lean:
+	@test -f $(GLS_NETLIST) || { echo "error: no netlist $(GLS_NETLIST), run gls-netlist first"; exit 1; }
+	mkdir -p $(dir $(GLS_SIM_NETLIST))
+	$(if $(filter $(GLS_NETLIST),$(GLS_SIM_NETLIST)),,python3 flow/lean_netlist.py $(GLS_NETLIST) --out $(GLS_SIM_NETLIST))
 
 # four-state run in icarus, with a harness written from the netlist ports
 # for a unit that has none of its own
@@ -66,26 +83,31 @@ gls-xcheck:
 	@test -f $(GLS_NETLIST) || { echo "error: no netlist $(GLS_NETLIST), run gls-netlist first"; exit 1; }
 	@test -f $(GLS_DATA)/ecp5/common_sim.vh || { echo "error: no cell library in $(GLS_DATA)/ecp5"; exit 1; }
 	mkdir -p $(GLS_BUILD)
-	rm -f $(GLS_BUILD)/$(GLS_TOP)_xcheck.log
+	rm -f $(GLS_BUILD)/$(GLS_TOP)_xcheck.log $(GLS_BUILD)/$(GLS_TOP)_xcheck.vvp
+	$(MAKE) --no-print-directory gls-lean
 	$(if $(GLS_XCHECK_TB),,python3 flow/gls_harness.py $(GLS_NETLIST) $(GLS_TOP) --out $(GLS_HARNESS))
-	iverilog -g2012 -I$(GLS_DATA)/ecp5 $(GLS_DEFINES) -DX_CHECK_TOP=$(GLS_TOP) \
-	  -o $(GLS_BUILD)/$(GLS_TOP)_xcheck.vvp $(GLS_HARNESS) $(GLS_NETLIST) \
+	timeout 1800 iverilog -g2012 -I$(GLS_DATA)/ecp5 $(GLS_DEFINES) -DX_CHECK_TOP=$(GLS_TOP) \
+	  -o $(GLS_BUILD)/$(GLS_TOP)_xcheck.vvp $(GLS_HARNESS) $(GLS_SIM_NETLIST) \
 	  $(GLS_LIBRARY) $(GLS_DATA)/simcells.v $(GLS_MODELS)
-	vvp -n $(GLS_BUILD)/$(GLS_TOP)_xcheck.vvp $(GLS_XCHECK_ARGS) > $(GLS_BUILD)/$(GLS_TOP)_xcheck.log 2>&1; \
+	timeout 3600 vvp -n $(GLS_BUILD)/$(GLS_TOP)_xcheck.vvp $(GLS_XCHECK_ARGS) > $(GLS_BUILD)/$(GLS_TOP)_xcheck.log 2>&1; \
 	  status=$$?; tail -n 12 $(GLS_BUILD)/$(GLS_TOP)_xcheck.log; test $$status -eq 0
 	grep -q -E '^(x_check|gls_xcheck): no unknown output' $(GLS_BUILD)/$(GLS_TOP)_xcheck.log
 
 # testbench on the netlist in verilator. The netlist top is renamed so that a
 # shell with the top's own name can stand in for it, and the netlist and the
-# cell library are not lint clean.
+# cell library are not lint clean. The node netlist gives about 200 MB of C++,
+# so the fast code is compiled at GLS_OPT rather than the default -Os, which
+# takes about four times longer.
 
 gls-smoke:
 	@test -f $(GLS_NETLIST) || { echo "error: no netlist $(GLS_NETLIST), run gls-netlist first"; exit 1; }
 	@test -n "$(GLS_SMOKE_TB)" || { echo "error: no smoke test for $(GLS_TOP)"; exit 1; }
-	sed 's/^module $(GLS_TOP)(/module $(GLS_TOP)_netlist(/' $(GLS_NETLIST) > $(GLS_BUILD)/$(GLS_TOP)_renamed.v
+	$(MAKE) --no-print-directory gls-lean
+	sed 's/^module $(GLS_TOP)(/module $(GLS_TOP)_netlist(/' $(GLS_SIM_NETLIST) > $(GLS_BUILD)/$(GLS_TOP)_renamed.v
 	test "$$(grep -c '^module $(GLS_TOP)_netlist(' $(GLS_BUILD)/$(GLS_TOP)_renamed.v)" = 1
 	rm -rf $(GLS_BUILD)/$(GLS_TOP)_smoke
-	verilator $(if $(GLS_SMOKE_MAIN),--cc --exe --build,--binary) --timing --assert --timescale 1ps/1ps -j 0 \
+	timeout 3600 verilator $(if $(GLS_SMOKE_MAIN),--cc --exe --build,--binary) --timing --assert --timescale 1ps/1ps \
+	  -j $(GLS_JOBS) -MAKEFLAGS "OPT_FAST=$(GLS_OPT)" \
 	  -Wno-fatal -Wno-lint -Wno-style $(GLS_DEFINES) -I$(GLS_DATA)/ecp5 --top-module $(GLS_SMOKE_MODULE) \
 	  -Mdir $(GLS_BUILD)/$(GLS_TOP)_smoke -o smoke $(GLS_BUILD)/$(GLS_TOP)_renamed.v $(GLS_LIBRARY) \
 	  $(GLS_MODELS) $(GLS_SMOKE_TB) $(abspath $(GLS_SMOKE_MAIN)) > $(GLS_BUILD)/$(GLS_TOP)_smoke_build.log 2>&1 \
