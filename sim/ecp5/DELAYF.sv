@@ -30,18 +30,29 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? tap == 0 : tap == 127;
 
-  // one process per edge keeps every edge when the delay exceeds the bit
-  // time, where an intra-assignment delay lost edges in Verilator
+  // Edges wait in a queue with their due times, so every edge is kept when
+  // the delay exceeds the bit time, where an intra-assignment delay lost
+  // edges under Verilator.
+  realtime due[$];
+  logic    level[$];
+  event    queued;
+
   initial Z = 1'b0;
 
-  always @(A)
-    fork
-      automatic logic value = A;
-      automatic int   delay = tap * TAP_PS;
-      begin
-        #(delay);
-        Z = value;
-      end
-    join_none
+  always @(A) begin
+    due.push_back($realtime + tap * TAP_PS);
+    level.push_back(A);
+    -> queued;
+  end
+
+  always begin
+    if (due.size() == 0)
+      @(queued);
+    if (due[0] > $realtime)
+      #(due[0] - $realtime);
+    Z = level[0];
+    void'(due.pop_front());
+    void'(level.pop_front());
+  end
 
 endmodule
