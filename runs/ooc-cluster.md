@@ -154,3 +154,53 @@ The first candidate leaves the table at R + 180 and the frame starts at F = 191,
 ## Not checked
 
 nextpnr does not analyse hold, so hold was not checked. It does not time the ports of an out-of-context design, so the paths that cross the cut between the lane run and the run of the rest are timed in neither: the store ports into the slot choice, the lane keys into the admission count, the slot returns into the lanes, and the read hits and addresses into the lane memories with their records back. Each run used the default placer seed only. The geometry RAMs are written in `clk_sys` and read in `clk_proc`, and no path between the two clocks passes outside the RAMs. The PFUMX of the slot choice is checked in simulation only through its behavioral form, and no gate-level simulation of the cluster was run.
+
+## Lane logic cells
+
+The node packed into 88% of the logic cells and the router did not converge, with the lanes at about 60% of the logic. One lane, synthesized with the flow's script and packed with `nextpnr-ecp5 --pack-only`, took 5,003 logic cells. Apart from the slot choice (1,120 LUT4, set by the organization) and the candidate memory (612 cells, since every TRELLIS_DPR16X4 blocks six logic-cell sites), the largest parts were the role masks in front of the adders, the OR that joins the two rows of a split evaluation, and 504 cells that nextpnr adds to the carry chains. nextpnr gives every chain a feed-in cell for its carry-in, even a constant one, and a feed-out cell for its carry-out, even one without a load. That costs four logic cells per chain, and the lane had 126 chains.
+
+The changes keep the cycle of every port and the lane results. Three of them rely on the Gather chapter (Bank map, Read order and Evaluation split): core cells sit in distinct columns, a lane evaluates at most one center per row, and the center of a split evaluation is read in both rows. On a program that breaks these rules the lane now gives other results than before. The changes are:
+
+- The ring and core masks are the synchronous resets of the registers that take a column (column EM, column total, A ring word). They are registered inverted, so no inverter LUT sits in front of a reset.
+- The second row of a split evaluation loads only its own core columns through the clock enable, instead of an OR of 200 bits.
+- The core total is summed as EM plus HAD per column, from the same adders as the ring, so HAD has no masked copy and no adder tree of its own.
+- Independent sums of a stage share carry chains, each term with a leading stop bit. Yosys splits an adder at bits where both operands are constant (`opt_expr -fine` inside `synth_ecp5`), so the stop bits come from two LUT4 instances. The lane has 46 chains instead of 126.
+- The neighbor tests take the low role bit as the tie bit. A column without a core cell reads zero and passes whenever EM >= 1, which the seed test now checks together with EM >= SEED.
+- The roles are not gated by the valid bit, an unused B slot is zeroed by the spare input of its choice LUTs, and the candidate memory keeps the core mask inverted, which the read LUTs undo.
+- The core EM, ring and total of a first row are kept in registers that are reset unless the next row joins, which takes the join gating out of the key path.
+- The mask of the left term of every core EM pair is folded into hand-placed CCU2C cells (INIT 16'hC6CC, D high), whose halves propagate (!clear & left) ^ right and generate right.
+
+Chain length shows in the timing, because the analysis follows the carry through the stop bits. One chain for the four working-point compares drew the product registers away from their multipliers (155.9 MHz, 1.89 ns of routing from a multiplier to its register), and pair and quad chains of 28 to 33 cells gave 157.9 and 160.3 MHz. The compares are again one chain each, and every pair chain (at most 22 cells) feeds one quad chain (at most 12 cells).
+
+| Step | Change | LUT4 | CCU2C | FF | Logic cells |
+|---|---|---|---|---|---|
+| 0 | before | 2,365 | 760 | 2,708 | 5,003 |
+| 1 | ring and B masks registered inverted | 2,325 | 760 | 2,708 | 4,963 |
+| 2 | row join by clock enable | 2,143 | 760 | 2,708 | 4,781 |
+| 3 | core total from EM plus HAD | 1,987 | 765 | 2,922 | 4,631 |
+| 4 | neighbor and seed tests on shared chains | 1,968 | 757 | 2,882 | 4,524 |
+| 5 | ring, total and join sums on shared chains | 1,943 | 742 | 2,882 | 4,205 |
+| 6 | core EM sums on shared chains, chains shortened | 1,958 | 739 | 2,882 | 4,230 |
+| 7 | roles ungated, B slot zeroed in the choice, core mask inverted | 1,891 | 739 | 2,862 | 4,163 |
+| 8 | tie bit from the role, first-row registers | 1,837 | 739 | 2,902 | 4,113 |
+| 9 | left core EM mask in the carry cells | 1,750 | 739 | 2,902 | 4,026 |
+
+The figures of the table are those of the flow's script, as are the first two rows below. The other two are from `make -j2 -f mk/cluster.mk cluster-ooc CLUSTER_BUILD=build/h-lane`, whose lane synthesis runs `synth_ecp5` alone. Every row has 582 to 583 PFUMX (763 in `cluster-ooc` before), 102 TRELLIS_DPR16X4 and 8 multipliers.
+
+| Lane | LUT4 | CCU2C | FF | Logic cells | `clk_proc` |
+|---|---|---|---|---|---|
+| before, flow script | 2,365 | 760 | 2,708 | 5,003 | 177.5 MHz |
+| after, flow script | 1,750 | 739 | 2,902 | 4,026 | 176.8 MHz |
+| before, `cluster-ooc` | 3,312 | 472 | 2,708 | 5,174 | 176.6 MHz |
+| after, `cluster-ooc` | 1,793 | 726 | 2,902 | 4,035 | 169.4 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    4035/  83640     4%
+Info: Max frequency for clock 'clk_proc': 169.38 MHz (PASS at 160.00 MHz)
+```
+
+The worst path of the final lane run goes from the neighbor test registers through the local-maximum decision to the busy bits of the candidate slots (5.90 ns, 4.48 ns of it routing). In the run of the flow-script netlist it is a working-point multiplier, as before. The final lane netlist of `cluster-ooc` reached 167.5 MHz with placer seed 2. Over eight lanes the change saves about 7,800 logic cells. The node netlist of the present working tree, which also holds changes to other units, has 968 carry chains, so feed-ins and feed-outs take about 3,900 logic cells there. Removing the nets of unused carry-outs in the flow would save the feed-outs, half of that. It was not tried.
+
+`cluster-lint` and `cluster-sim` pass, both case sets. The synthesized lane (flow script, with the Yosys cell models and the multiplier model of `sim/ecp5`) was compared cycle by cycle with the previous RTL on 60,000 cycles of random rows that keep the rules above, and with its own RTL on 40,000 cycles of unconstrained rows. The RTL was compared with the previous RTL on two runs of 300,000 cycles (about 23,000 maxima each). That bench is not in the repository. It failed, as it must, on a netlist with one CCU2C INIT changed and on one with a wrong stop bit.
+
+The run of the rest of `cluster` in the same target failed at 147.9 MHz, at a moment multiplier of the position unit (1.68 ns of routing from the multiplier to its register). That part was not changed here. The CCU2C fold rests on the Yosys model of the cell (propagate from the LUT4 with D high, generate from INIT[3:0]), and the INIT gives the same generate if the low byte is read as a LUT3 of A, B and C. No hardware was run. Hold, seeds other than 1 and 2 and a routed run of the node were not checked.
