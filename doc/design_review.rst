@@ -284,3 +284,19 @@ port changed after this review, and those changes are rows 30 and 31.
      - change
      - port A only reads, so core cells never meet a write; 75 to 77 rows
      - scheduler study; ``tb_gather``; top-level cases
+   * - 32
+     - Architecture change: the event header (first aligned link's bunch,
+       link errors, link down) was formed from the results of 32 links at
+       both die edges in the cycle of the release, some 15 logic levels and
+       two die crossings.
+     - change
+     - formed in four register stages and taken at R + 94, so the earliest
+       accept latency grows by one crossing
+     - ``tb_readout`` (latency 51 misses, 52 finds); top-level cases
+   * - 33
+     - Architecture change: every lane read its candidate memory through one
+       address from the position unit, 4,800 loads across the die.
+     - change
+     - a request register per lane, loaded with the table's select
+       registers, same read cycle
+     - assertion in ``cluster``; ``tb_cluster``; top-level cases

@@ -11,6 +11,7 @@ module cluster
   input  logic [19:0]                          tbl_wdata,
 
   input  logic                                 event_release,
+  input  logic                                 header_release,
   input  logic                                 event_set,
   input  logic                                 run,
   input  logic                                 idle_force,
@@ -76,9 +77,9 @@ module cluster
     if (event_release) begin
       set_released    <= event_set;
       set_gathered    <= set_released;
-      header_gathered <= {link_error, link_down, bunch};
       header_framed   <= header_gathered;
     end
+    if (header_release) header_gathered <= {link_error, link_down, bunch};
     if (row_start) half_gathered <= lane_parity[0];
     if (complete) begin
       position_set  <= set_gathered;

@@ -170,6 +170,7 @@ module node_top
   logic [31:0]       aligned, crc_error;
   logic [31:0][11:0] bunch;
   logic [31:0][31:0] status;
+  logic              header_release, link_error_event;
   logic              link_error, link_down;
   logic [31:0]       link_errors;
   logic [11:0]       event_bunch;
@@ -194,7 +195,7 @@ module node_top
     .clock_status    ({system_locked, right_locked, left_locked, bunch_present, on_fallback}),
     .proc_in_reset   (proc_in_reset),
     .overflow_event  (overflow_event),
-    .link_error_event(link_error && event_release),
+    .link_error_event(link_error_event),
     .link_aligned    (aligned),
     .link_status     (status),
     .run             (run),
@@ -292,17 +293,86 @@ module node_top
     .frame_head     (frame_head[31:16])
   );
 
-  // event header from the link results, valid in the release after the event
-  always_comb begin
-    event_bunch = '0;
-    for (int k = 31; k >= 0; k--)
-      if (aligned[k])
-        event_bunch = bunch[k];
-    for (int k = 0; k < 32; k++)
-      link_errors[k] = aligned[k] && (crc_error[k] || bunch[k] != event_bunch);
-    link_error = |link_errors;
-    link_down  = |(link_enable & ~aligned);
+  // event header
+  // The link results sit at both die edges, so the header is formed in four
+  // stages and its users take it at header_release, four cycles after the
+  // release. Only the second and the last stage cross the die, with at most
+  // three levels of logic.
+  // the bunch number is zero when no link is aligned
+  function automatic logic [12:0] first_aligned(input logic [15:0] found, input logic [15:0][11:0] number);
+    for (int i = 0; i < 16; i++)
+      if (!found[i]) number[i] = '0;
+    for (int width = 8; width >= 1; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        number[i] = found[2*i] ? number[2*i] : number[2*i+1];
+        found[i]  = found[2*i] || found[2*i+1];
+      end
+    return {found[0], number[0]};
+  endfunction
+
+  // lowest aligned link of each side
+  logic             left_found;
+  logic [1:0][11:0] side_bunch;
+  logic [1:0]       side_down;
+
+  always_ff @(posedge clk_proc) begin
+    {left_found, side_bunch[0]} <= first_aligned(aligned[15:0], bunch[15:0]);
+    side_bunch[1]               <= 12'(first_aligned(aligned[31:16], bunch[31:16]));
+    for (int s = 0; s < 2; s++)
+      side_down[s] <= |(link_enable[16*s +: 16] & ~aligned[16*s +: 16]);
   end
+
+  // event bunch beside each side
+  // An aligned left link makes the left side's bunch the event's, so the left
+  // links compare with it and only the right links need the choice.
+  logic [11:0] left_reference, right_reference;
+  logic        any_down;
+
+  always_ff @(posedge clk_proc) begin
+    left_reference  <= side_bunch[0];
+    right_reference <= left_found ? side_bunch[0] : side_bunch[1];
+    any_down        <= |side_down;
+  end
+
+  // link errors
+  // The compare reads the link results in R + 2 of the release that made
+  // them. The receivers load the next bunch numbers at the end of that cycle.
+  logic [31:0] error_bits;
+  logic [11:0] bunch_delay;
+  logic        down_delay;
+
+  always_ff @(posedge clk_proc) begin
+    for (int k = 0; k < 32; k++)
+      error_bits[k] <= aligned[k] && (crc_error[k] || bunch[k] != (k < 16 ? left_reference : right_reference));
+    bunch_delay <= right_reference;
+    down_delay  <= any_down;
+  end
+
+  // header at its users
+  logic [2:0] release_delay;
+
+  always_ff @(posedge clk_proc) begin
+    release_delay    <= rst_proc ? 3'b000 : {release_delay[1:0], event_release};
+    header_release   <= !rst_proc && release_delay[2];
+    link_error_event <= !rst_proc && release_delay[2] && |error_bits;
+    event_bunch      <= bunch_delay;
+    link_down        <= down_delay;
+    link_errors      <= error_bits;
+    link_error       <= |error_bits;
+  end
+
+`ifndef SYNTHESIS
+  logic [31:0]       aligned_released, crc_error_released;
+  logic [31:0][11:0] bunch_released;
+
+  always_ff @(posedge clk_proc) begin
+    if (event_release)
+      {aligned_released, crc_error_released, bunch_released} <= {aligned, crc_error, bunch};
+    if (!rst_proc && |release_delay[1:0]
+        && {aligned, crc_error, bunch} != {aligned_released, crc_error_released, bunch_released})
+      $error("link results changed before the header was formed");
+  end
+`endif
 
   // processing
   logic [RAMS-1:0][17:0]                 port_a, port_b;
@@ -347,6 +417,7 @@ module node_top
     .tbl_addr      (tbl_addr),
     .tbl_wdata     (tbl_wdata),
     .event_release (event_release),
+    .header_release(header_release),
     .event_set     (event_set),
     .run           (run),
     .idle_force    (idle_force),
@@ -504,6 +575,7 @@ module node_top
     .ecr            (ecr),
     .busy           (busy),
     .event_release  (event_release),
+    .header_release (header_release),
     .event_bunch    (event_bunch),
     .event_errors   (link_errors),
     .raw_valid      (raw_valid),

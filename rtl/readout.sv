@@ -13,8 +13,9 @@ module readout
   input  logic                    ecr,
   output logic                    busy,
 
-  // previous event's results
+  // previous event's results, valid with header_release
   input  logic                    event_release,
+  input  logic                    header_release,
   input  logic [11:0]             event_bunch,
   input  logic [31:0]             event_errors,
 
@@ -320,7 +321,10 @@ module readout
           window[a]          <= window[a-1];
           window[a].has_slot <= window[a-1].has_slot && a <= 32'(keep);
         end
-        window[1].bunch_known <= window[0].valid;
+      end
+
+      if (header_release) begin
+        window[1].bunch_known <= window[1].valid;
         window[1].bunch       <= event_bunch;
       end
     end
@@ -395,9 +399,9 @@ module readout
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       header_step <= '0;
-    end else if (event_release) begin
-      header      <= {record[0].number, event_bunch, event_errors};
-      header_step <= record[0].valid ? 3'd4 : 3'd0;
+    end else if (header_release) begin
+      header      <= {record[1].number, event_bunch, event_errors};
+      header_step <= record[1].valid ? 3'd4 : 3'd0;
     end else if (header_step != '0) begin
       header      <= {header[47:0], 16'd0};
       header_step <= header_step - 3'd1;

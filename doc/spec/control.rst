@@ -386,10 +386,12 @@ OVERFLOW_COUNT, LINK_ERROR_COUNT and BC0_COUNT in the cycle after the write,
 and REALIGN gives a one-cycle pulse on ``realign``. The counters are 32 bits
 and wrap. EVENT_COUNT counts ``event_release``, BC0_COUNT the BC0 pulses, and
 the other two count one-cycle pulses on ``overflow_event`` and
-``link_error_event``. PHASE_SYNC reads the synchronized flag and the reference
-link as registered in event timing, one cycle behind the phase. LINK_ALIGNED
-and LINK_STATUS read ``link_aligned`` and ``link_status`` as they are in the
-cycle of the access, so their sources must be in the processing domain.
+``link_error_event``. For the event released in cycle R, ``link_error_event``
+is pulsed with ``header_release`` in R + 94. PHASE_SYNC reads the synchronized
+flag and the reference link as registered in event timing, one cycle behind
+the phase. LINK_ALIGNED and LINK_STATUS read ``link_aligned`` and
+``link_status`` as they are in the cycle of the access, so their sources must
+be in the processing domain.
 
 .. list-table:: Configuration outputs
    :header-rows: 1

@@ -22,11 +22,16 @@ Cycle plan
      - the cell of link 4u + j, position p, at port B of its RAM with write
        enable (all units u at once)
    * - R + 90
-     - CRC and bunch number result of every link for the event
+     - CRC and bunch number result of every link for the event. The bunch
+       number is replaced by the next event's at the end of R + 92
    * - R + 90 + t
      - program row t's addresses at the RAM ports, t = 0 to 79
    * - R + 92 + t
      - RAM data of row t and the lane fields of row t at the lanes
+   * - R + 94
+     - event header formed from the link results (bunch number, link error and
+       link down flags, error bit of every link), taken by the cluster,
+       readout and control units with ``header_release``
    * - R + 92 + t + L
      - local maximum of row t written to its lane's candidate memory and its
        key to the candidate table; L is the lane pipeline depth

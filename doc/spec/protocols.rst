@@ -225,8 +225,9 @@ synchronized ECR rises gets number 0.
      - the cell slot is switched at R + 6, between the last cell of one event
        and the first of the next
    * - ``event_bunch[11:0]``, ``event_errors[31:0]``
-     - from R + 90, sampled at the next release
-     - header words in the four cycles after that release
+     - R + 94, sampled with ``header_release`` four cycles after the next
+       release
+     - header words in the four cycles after ``header_release``
    * - ``frame_word[15:0]`` while ``frame_active``
      - the frame that starts after the second release after R, which is
        R + 191 to R + 210
@@ -348,9 +349,23 @@ through a processing reset.
 An accept that arrives in crossing b names crossing
 ``(b - ACCEPT_LATENCY) mod 3564``. It selects the window entry whose bunch
 number equals that crossing and acts five cycles after the first cycle of
-crossing b. A bunch number is known from the release after its event's, so
-ACCEPT_LATENCY must exceed the crossings from an event's crossing to 90 cycles
-after its release. An earlier accept finds nothing and is ignored.
+crossing b. The window is searched in the third cycle of crossing b. The bunch
+number of the event released in cycle R enters the window with
+``header_release`` in R + 94, so the accept finds the event only if that third
+cycle is R + 95 or later. An earlier accept finds nothing and is ignored.
+
+How many crossings this takes depends on where R lies after the event's
+crossing. The release point puts the last bit of the latest link near R + 81
+(Budgets, section Latency). That link's frame starts 90 cycles earlier, o cycles
+after the start of the event's crossing at the pins, and the synchronized
+crossing count runs two to three cycles behind the pins. The third cycle of
+crossing b then lies near R - 9 - o + 4.5 + 3 ACCEPT_LATENCY, so ACCEPT_LATENCY
+must be at least (99.5 + o) / 3, rounded up. In the top-level testbench an
+unskewed frame starts half a crossing after its crossing and the latest link
+is skewed by two crossings, so o = 7.5. Its release point lies three cycles
+later than the budget's (two cycles of margin and one more cycle in the input
+path models), which gives (102.5 + 7.5) / 3 rounded up, an ACCEPT_LATENCY of
+at least 37.
 
 .. list-table:: Accept outcomes
    :header-rows: 1

@@ -9,6 +9,7 @@ module tb_readout;
   localparam int RELEASE_PHASE = 1;
   localparam int FRAME_START  = 13;
   localparam int COMPLETE_DELAY = 180 + FRAME_START + 21;
+  localparam int BUNCH_KNOWN  = 95;
 
   // clocks, system from its own oscillator
   logic clk_proc = 1'b0;
@@ -31,6 +32,7 @@ module tb_readout;
   logic                   event_release = 1'b0;
   logic [11:0]            event_bunch = '0;
   logic [31:0]            event_errors = '0;
+  logic                   header_release = 1'b0;
   logic [UNITS-1:0]       raw_valid = '0;
   logic [UNITS-1:0][4:0]  raw_link = '0;
   logic [UNITS-1:0][4:0]  raw_pos = '0;
@@ -48,6 +50,14 @@ module tb_readout;
   logic                   daq_ready;
 
   readout dut (.*);
+
+  // the header follows the release by four cycles, as in the node
+  logic [2:0] release_delay = '0;
+
+  always @(posedge clk_proc) begin
+    release_delay  <= rst_proc ? 3'b000 : {release_delay[1:0], event_release};
+    header_release <= !rst_proc && release_delay[2];
+  end
 
   int errors = 0;
 
@@ -79,6 +89,7 @@ module tb_readout;
   // outcome codes 0 none, 1 sent, 2 missed, 3 ignored, 4 lost
   int     outcome [MAX_EVENTS];
   longint apply_at [MAX_EVENTS];
+  longint search_at [MAX_EVENTS];
   longint queued_at [MAX_EVENTS];
   bit     received [MAX_EVENTS];
   int     expected_missed = 0;
@@ -161,6 +172,7 @@ module tb_readout;
     l1a_plan[target] = 1'b1;
     offset = 3 * (latency_now - BUNCH_LEAD) + APPLY_DELAY - RELEASE_PHASE;
     apply_at[n] = released_at[n] + offset;
+    search_at[n] = apply_at[n] - 3;
     // an accept waits out the cycle in which a record completes
     if (offset >= COMPLETE_DELAY && (offset - COMPLETE_DELAY) % 90 == 0) apply_at[n]++;
     outcome[n] = 3;
@@ -259,6 +271,10 @@ module tb_readout;
   // outcome of an accept, from the releases it has seen
   task automatic resolve(input int n);
     int age;
+    if (search_at[n] < released_at[n] + BUNCH_KNOWN) begin
+      outcome[n] = 3;
+      return;
+    end
     age = 0;
     for (int m = n + 1; m < events; m++)
       if (epoch_of[m] == epoch_of[n] && released_at[m] < cycle) age++;
@@ -549,6 +565,23 @@ module tb_readout;
     accept_policy = 1;
     wait_releases(40);
     settle("keep 6, waiting");
+
+    // the window is searched in the third cycle of the accept's crossing, at
+    // R + 94 with latency 51 and at R + 97 with latency 52
+    $display("%0t accepts before and after the bunch number is known", $time);
+    set_latency(51);
+    accept_policy = 2;
+    value = records_received;
+    wait_releases(8);
+    settle("too early");
+    if (records_received != value) fail("an accept found an event before its bunch number was known");
+    set_latency(52);
+    accept_policy = 2;
+    value = records_received;
+    wait_releases(8);
+    settle("earliest");
+    if (records_received - value < 6)
+      fail($sformatf("%0d records at the earliest latency", records_received - value));
 
     // accept while the record is written
     $display("%0t accepts of records under write", $time);
