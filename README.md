@@ -66,9 +66,9 @@ was run on.
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
 | register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset, every datagram checked (runs/top-04-ethernet.md) |
-| every clock met on the full device, hold too, four seeds | not met | placed on four seeds, estimate clk_proc 35 MHz, not yet routed (runs/pnr-02-fit.md) |
+| every clock met on the full device, hold too, four seeds | not met | placed on every seed at 88% of the logic cells, routing does not converge, estimate clk_proc 17 to 35 MHz, on 8affc5a (runs/pnr-03-route.md) |
 | 90% line coverage | met | 98.1% of `rtl/` lines over 13 cases on 69194c6 (runs/top-04-ethernet.md) |
-| gate-level smoke test and four-state run of the node | open | passes on the gather unit only (known issue 5) |
+| gate-level smoke test and four-state run of the node | met | both pass on d1e7073, 869 s and 969 s (runs/gls-02-node.md) |
 | field upgrade | not started | known issue 9 |
 
 ## Known issues
@@ -76,30 +76,37 @@ was run on.
 Each item is open, with its reason. Items found by a review, a probe or a
 test are listed as well as targets not met.
 
-1. Timing closure on the full device is not yet shown. The first netlist
-   needed 115% of the logic cells (runs/pnr-01-first-fit.md). After the
-   cluster cut it fitted by count (85%), but neither placer could legalise it,
-   because a hand-placed PFUMX in each lane slot fed flip-flops with
-   different resets (runs/pnr-02-fit.md). With that fixed the node packs into
-   92% of the logic cells and every seed legalises and places, but the
-   placer's own estimate gives clk_proc 35 MHz and clk_sys 52 MHz against 120
-   and 125, and routing had not finished when the session stopped. No routed
-   timing, hold or crossing figure of the whole node exists yet.
+1. The node is placed but not routed, so timing closure on the full device
+   is not shown. The first netlist needed 115% of the logic cells
+   (runs/pnr-01-first-fit.md), the second could not be legalised
+   (runs/pnr-02-fit.md). The third packs into 88% of the logic cells
+   (8affc5a) and places on every seed, but router2 stalls at 90,000 to
+   105,000 overused wires and router1 still had 231,000 of 327,000 arcs to
+   route after 111 minutes (runs/pnr-03-route.md). The wire demand is
+   highest in the middle of the die, where the eight lanes, two thirds of
+   the cells, overlap with the read crossbar. The placer's estimate of
+   clk_proc is 17 to 35 MHz, set by paths between units such as the event
+   header in `node_top`. No routed timing, hold or crossing figure of the
+   whole node exists yet.
 2. Hold: nextpnr reports hold and minimum-delay violations, and the flow
    fails on any; only the I/O shell run has been checked (no violation).
-3. The lanes are far above the customer's LUT estimate, 31,550 LUT4 against
-   11,200 (with the read crossbar, 32,500 against 25,600). The whole node
-   measures 61,540 LUT4-equivalents against the estimate of 48,500. The
-   estimates are not targets, and no logic was cut or added to meet them.
+3. The lanes are far above the customer's LUT estimate. On e1e185d they
+   take 16,742 LUT4, 5,996 CCU2C and 816 distributed RAMs, 31,998
+   LUT4-equivalents (a carry cell counted as two, a RAM as four) against
+   11,200, or 23,200 with the read crossbar. The whole node measures 60,102
+   LUT4-equivalents against the estimate of 48,500. The estimates are not
+   targets, and no logic was cut or added to meet them, but the size is
+   what has kept the node from routing (known issue 1).
 4. Every node built from one image answers on the same MAC and IPv4
    address (parameters `NODE_MAC` and `NODE_IP` of `node_top`), and the
    specification gives no per-node address source. The Ethernet cases also
    left open which frame is lost when the receive buffer overflows and what
    word 2 of a STATUS reply holds without a session.
-5. Gate-level runs of the whole node did not finish: Icarus had not compiled
-   the `node_top` netlist after 47 minutes, nor Verilator its smoke test. The
-   four-state run and the smoke test on a netlist pass for the gather unit
-   (and the four-state run for the control unit) only.
+5. The gate-level runs of the node simulate a rewritten copy of the
+   synthesized netlist (flow/lean_netlist.py), because Icarus could not
+   elaborate the library flip-flops of the node. The rewrite is compared
+   with the library cells on random small netlists, not on the node, and no
+   formal equivalence check was run (runs/gls-02-node.md).
 6. Two frame slots (about 2 us) stay empty at each move between the link and
    fallback clocks, because the clock switch and the processing reset leave
    no room for a frame, and a stopped oscillator stops the fallback PLL, so
@@ -137,3 +144,16 @@ test are listed as well as targets not met.
     move it by one cycle. `full_rate` gave 136.79 cycles before the DELAYF
     model was corrected and 137.79 after, because its reference link locked
     at another tap.
+16. The lanes rely on three rules of the gather programs (core cells in
+    distinct columns, one center per lane and row, the center of a split
+    evaluation in both rows), which the specification sets for every
+    program (Gather, sections Bank map, Read order and Evaluation split) and
+    the hardware does not check. The scheduler's own check tests the first
+    rule, and the other two were not looked for in it. A program that breaks them gives wrong sums instead of
+    an error. One adder of each lane folds the core mask into hand-placed
+    carry cells (INIT 16'hC6CC), whose behavior is taken from the Yosys
+    simulation model of the cell and has not been seen on a device.
+17. The event header reads the link results two cycles after the release
+    that sets them, and the receivers load the next bunch numbers at the
+    end of that cycle, so the pipeline has no margin on the bunch number. A
+    simulation check reports a change, but it was not shown to catch one.
