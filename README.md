@@ -56,7 +56,7 @@ was run on.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on 69194c6 (runs/top-04-ethernet.md) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on 69194c6 (runs/top-04-ethernet.md) and e1e185d (runs/pnr-03-route.md) |
 | latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 15) | 136.8 to 137.9 cycles, spread below 0.4 ns within a case, the same before and after a clock loss (runs/top-03-recovery.md, commit 69194c6) |
 | no event lost on the compact-patch cabling | met in simulation | 120 of 120 on f055113 (runs/top-01-cases.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
@@ -66,10 +66,11 @@ was run on.
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
 | register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset, every datagram checked (runs/top-04-ethernet.md) |
-| every clock met on the full device, hold too, four seeds | not met | placed on every seed at 88% of the logic cells, routing does not converge, estimate clk_proc 17 to 35 MHz, on 8affc5a (runs/pnr-03-route.md) |
+| every clock met on the full device, hold too, four seeds | not met | placed on every seed at 78% of the logic cells, routing does not converge, estimate clk_proc 46 to 64 MHz, on e1e185d (runs/pnr-03-route.md) |
 | 90% line coverage | met | 98.1% of `rtl/` lines over 13 cases on 69194c6 (runs/top-04-ethernet.md) |
-| gate-level smoke test and four-state run of the node | met | both pass on d1e7073, 869 s and 969 s (runs/gls-02-node.md) |
+| gate-level smoke test and four-state run of the node | met | both pass on e1e185d, 735 s and 1009 s (runs/gls-02-node.md) |
 | field upgrade | not started | known issue 9 |
+| CI in about twenty minutes | met | 13 min 8 s from a fresh clone with an empty HOME on 59817a4, on a shared machine |
 
 ## Known issues
 
@@ -79,15 +80,15 @@ test are listed as well as targets not met.
 1. The node is placed but not routed, so timing closure on the full device
    is not shown. The first netlist needed 115% of the logic cells
    (runs/pnr-01-first-fit.md), the second could not be legalised
-   (runs/pnr-02-fit.md). The third packs into 88% of the logic cells
-   (8affc5a) and places on every seed, but router2 stalls at 90,000 to
-   105,000 overused wires and router1 still had 231,000 of 327,000 arcs to
-   route after 111 minutes (runs/pnr-03-route.md). The wire demand is
-   highest in the middle of the die, where the eight lanes, two thirds of
-   the cells, overlap with the read crossbar. The placer's estimate of
-   clk_proc is 17 to 35 MHz, set by paths between units such as the event
-   header in `node_top`. No routed timing, hold or crossing figure of the
-   whole node exists yet.
+   (runs/pnr-02-fit.md). Since then the node places on every seed, and on
+   e1e185d it packs into 78% of the logic cells, but no run finished
+   routing: router2 stalls near 110,000 overused wires and router1 slows
+   to a few hundred arcs a minute with most of its 306,000 arcs left
+   (runs/pnr-03-route.md). Cutting the logic cells from 92% to 78% did not
+   help, so the congestion comes from long nets, the read crossbar to all
+   eight lanes and the lanes themselves, each spread over the whole die.
+   The placer's estimate of clk_proc is 46 to 64 MHz on e1e185d. No routed
+   timing, hold or crossing figure of the whole node exists yet.
 2. Hold: nextpnr reports hold and minimum-delay violations, and the flow
    fails on any; only the I/O shell run has been checked (no violation).
 3. The lanes are far above the customer's LUT estimate. On e1e185d they

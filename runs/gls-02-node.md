@@ -2,8 +2,8 @@
 
 The smoke test and the four-state run pass on the synth_ecp5 netlist of
 `node_top`. They were first run on 0f9dcba with the `mk/gls.mk` and
-`flow/lean_netlist.py` of dc7384d, and again on d1e7073, whose netlist is
-synthesized with the flow's script.
+`flow/lean_netlist.py` of dc7384d, and again on d1e7073 and e1e185d, whose
+netlists are synthesized with the flow's script.
 
 ## Cause
 
@@ -65,13 +65,14 @@ make -f mk/gls.mk gls-xcheck  GLS_TOP=node_top GLS_BUILD=...
 make -f mk/gls.mk gls-smoke   GLS_TOP=node_top GLS_BUILD=...
 ```
 
-| Step | Before | 0f9dcba | d1e7073 |
-|---|---|---|---|
-| netlist (synth_ecp5) | not timed | 464 s, 118,893 cells | not timed |
-| Icarus four-state run, compile and 25 us | not elaborated after 47 min | 466 s, pass | 869 s, pass |
-| Verilator smoke test, build and run | not built after 47 min | 831 s, pass | 969 s, pass |
+| Step | Before | 0f9dcba | d1e7073 | e1e185d |
+|---|---|---|---|---|
+| netlist (synth_ecp5) | not timed | 464 s, 118,893 cells | not timed | 561 s |
+| Icarus four-state run, compile and 25 us | not elaborated after 47 min | 466 s, pass | 869 s, pass | 735 s, pass |
+| Verilator smoke test, build and run | not built after 47 min | 831 s, pass | 969 s, pass | 1009 s, pass |
 
-The d1e7073 runs shared the machine with four place-and-route runs. A first
+The d1e7073 and e1e185d runs shared the machine with four place-and-route
+runs. A first
 rerun with the DELAYF model of 69194c6 stopped in Icarus, which does not
 accept the automatic variables that this model declared in a fork. d1e7073
 holds the corrected model. In a separate compile of the 0f9dcba netlist Icarus took
