@@ -22,8 +22,8 @@ instance, the cluster in red.
 
 ## Routing
 
-Router2 lists the overused wires after every iteration. On both netlists the
-overuse fell by a quarter in the second iteration and then stalled near
+Router2 lists the overused wires after every iteration. On the first two
+netlists the overuse fell by a quarter in the second iteration and then stalled near
 90,000 to 105,000 wires, with iterations of 10 to 20 minutes.
 
 | Netlist | Seed | Iteration 1 | 2 | 3 | 4 | 5 |
@@ -42,7 +42,8 @@ had 222,724 of 306,617 arcs left after 92 minutes.
 
 ## Cause
 
-The node packs into 88 to 92% of the logic cells, and the lanes, which are
+On the first two netlists the node packs into 88 to 92% of the logic cells,
+and the lanes, which are
 two thirds of the cells, spread over the whole die. A wire-demand estimate
 from the placement (net bounding boxes, cells of c5093e7, seed 3) puts the
 demand in the middle of the die at about four times that at the edges, and
@@ -52,10 +53,10 @@ outputs of the read crossbar (4%). The widest nets of the c5093e7 netlist
 were the candidate memory address (5 bits, 4,805 loads), the processing reset
 (1,433) and the release strobe (816).
 
-The placer's estimate of `clk_proc` is 17 to 35 MHz on every seed. A logic
-depth count of the netlist finds no path much deeper than 15 LUT levels, and
-every unit meets 160 MHz alone, so the long paths are the ones that cross the
-die between units. The event header in `node_top` is one of them: the first
+The placer's estimate of `clk_proc` on them is 17 to 35 MHz on every seed. A
+logic depth count of the netlist finds no path much deeper than 15 LUT levels,
+and the units reach 146 to 180 MHz alone (runs/ooc-*.md), so the long paths
+are the ones that cross the die between units. The event header in `node_top` is one of them: the first
 aligned link's bunch is chosen among 32 links at the two die edges, compared
 with every link's bunch, and the OR of the errors reaches the control, the
 cluster and the readout in the cycle after the link results change.
