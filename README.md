@@ -158,3 +158,6 @@ test are listed as well as targets not met.
     that sets them, and the receivers load the next bunch numbers at the
     end of that cycle, so the pipeline has no margin on the bunch number. A
     simulation check reports a change, but it was not shown to catch one.
+18. The cluster outside its lanes (the position unit's moment multipliers)
+    reaches 147.9 MHz alone against the 160 MHz that each unit is given out
+    of context (runs/ooc-cluster.md, section Lane logic cells).
