@@ -100,9 +100,18 @@ routable, so the congestion comes from the long nets rather than from the
 cell count: the read crossbar from the RAM outputs to all eight lanes, and
 each lane's own nets, since every lane spreads over the whole die. The next
 attempt should give the lanes a floorplan and register the crossbar beside
-the RAM columns, and find the hot spots with the router2 heat map (the heat
-map option was not honored when routing a placed netlist without placing
-it again, so none was drawn).
+the RAM columns.
+
+A fifth run of seed 1 with `--router2-heatmap` wrote the congestion after
+router2's first iteration (the option is not honored when a placed netlist
+is routed without placing it again). By net, the overuse falls on the lanes'
+own nets (34.5%), the RAM outputs of the read crossbar (`port_a` 9.8%,
+`port_b_sum` 4.5%, `port_b` 1.8%), the gather sequencers (8.2%), the lane
+fields from the sequencers to the lanes (3.5%) and the threshold and gain
+units (3.2%). By wire type it is on the length-2 and length-6 wires, of
+which 53 to 65% are in use. By place it covers the whole die, densest in
+the middle (columns 40 to 100, rows 24 to 88) at two to three times the
+level near the edges.
 
 ## Not run
 
