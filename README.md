@@ -31,8 +31,10 @@ verification plan in `doc/verification.rst` and the planted-fault checks in
 
 The test command is `make test`, which `.ci/run` calls (as `make -j6`) after installing what
 it needs. It lints the whole node, runs the pytest suite, the primitive,
-link and clock tests, every unit testbench, a short top-level run, whole
-design synthesis and the nextpnr pack step, and the planted-fault checks.
+link and clock tests, every unit testbench, the gate-level runs of the
+gather unit, a short top-level run (`smoke` with a CRC error, `reset_sys`
+with a system reset), whole design synthesis and the nextpnr pack step, and
+the planted-fault checks.
 
 ```
 bash .ci/run          # as CI runs it, from a clean checkout
