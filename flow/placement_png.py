@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG.
 
-usage: placement_png.py ROUTED.json OUT.png
-Each placed cell is a dot colored by its top-level instance.
+usage: placement_png.py ROUTED.json OUT.png [--lanes]
+Each placed cell is a dot colored by its top-level instance, or with --lanes
+by its cluster lane, every other cell in grey.
 """
 import json
 import re
@@ -32,8 +33,9 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED.json OUT.png")
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["--lanes"]):
+        sys.exit("usage: placement_png.py ROUTED.json OUT.png [--lanes]")
+    by_lane = sys.argv[3:] == ["--lanes"]
     netlist = json.load(open(sys.argv[1]))
     module = next(iter(netlist["modules"].values()))
     cells = []
@@ -43,13 +45,21 @@ def main():
             continue
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            owner = name.split(".")[0] if "." in name else "top"
+            if by_lane:
+                lane = re.match(r"clustering\.lane\[(\d+)\]", name)
+                owner = "lane " + lane.group(1) if lane else "other"
+            else:
+                owner = name.split(".")[0] if "." in name else "top"
             cells.append((int(match.group(1)), int(match.group(2)), owner))
     if not cells:
         sys.exit("placement_png: no placed cells in the netlist")
 
     owners = sorted({owner for _, _, owner in cells}, key=lambda o: -sum(1 for c in cells if c[2] == o))
+    if by_lane:
+        owners = sorted(o for o in owners if o != "other") + ["other"]
     palette = {owner: COLORS[i % len(COLORS)] if i < len(COLORS) else (160, 160, 160) for i, owner in enumerate(owners)}
+    if by_lane:
+        palette["other"] = (215, 215, 215)
     scale = 3
     width = (max(x for x, _, _ in cells) + 2) * scale
     height = (max(y for _, y, _ in cells) + 2) * scale

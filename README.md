@@ -68,7 +68,7 @@ was run on.
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
 | register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset, every datagram checked (runs/top-04-ethernet.md) |
-| every clock met on the full device, hold too, four seeds | not met | placed on every seed at 78% of the logic cells, routing does not converge, estimate clk_proc 46 to 64 MHz, on e1e185d (runs/pnr-03-route.md) |
+| every clock met on the full device, hold too, four seeds | not met | placed on every seed at 78% of the logic cells, routing does not converge with or without a floorplan, estimate clk_proc 46 to 64 MHz, on e1e185d (runs/pnr-03-route.md, runs/pnr-04-floorplan.md) |
 | 90% line coverage | met | 98.1% of `rtl/` lines over 13 cases on 69194c6 (runs/top-04-ethernet.md) |
 | gate-level smoke test and four-state run of the node | met | both pass on e1e185d, 735 s and 1009 s (runs/gls-02-node.md) |
 | field upgrade | not started | known issue 9 |
@@ -87,10 +87,15 @@ test are listed as well as targets not met.
    routing: router2 stalls near 110,000 overused wires and router1 slows
    to a few hundred arcs a minute with most of its 306,000 arcs left
    (runs/pnr-03-route.md). Cutting the logic cells from 92% to 78% did not
-   help, so the congestion comes from long nets, the read crossbar to all
-   eight lanes and the lanes themselves, each spread over the whole die.
-   The placer's estimate of clk_proc is 46 to 64 MHz on e1e185d. No routed
-   timing, hold or crossing figure of the whole node exists yet.
+   help, and neither did a floorplan that keeps each lane in one eighth of
+   the die, another that keeps each read column's RAMs together, nor the
+   HeAP placer (runs/pnr-04-floorplan.md). The first router2 iteration
+   already takes 65 to 75% of the device's wires on every placement, so the
+   wire demand must fall by about a quarter, which needs a change in how
+   the lanes take the read crossbar's words (every RAM word reaches all
+   eight lanes). The placer's estimate of clk_proc is 46 to 64 MHz on
+   e1e185d. No routed timing, hold or crossing figure of the whole node
+   exists yet.
 2. Hold: nextpnr reports hold and minimum-delay violations, and the flow
    fails on any; only the I/O shell run has been checked (no violation).
 3. The lanes are far above the customer's LUT estimate. On e1e185d they
@@ -98,8 +103,9 @@ test are listed as well as targets not met.
    LUT4-equivalents (a carry cell counted as two, a RAM as four) against
    11,200, or 23,200 with the read crossbar. The whole node measures 60,102
    LUT4-equivalents against the estimate of 48,500. The estimates are not
-   targets, and no logic was cut or added to meet them, but the size is
-   what has kept the node from routing (known issue 1).
+   targets, and no logic was cut or added to meet them, but the lanes'
+   wiring, with the crossbar that feeds them, is what keeps the node from
+   routing (known issue 1).
 4. Every node built from one image answers on the same MAC and IPv4
    address (parameters `NODE_MAC` and `NODE_IP` of `node_top`), and the
    specification gives no per-node address source. The Ethernet cases also
