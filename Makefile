@@ -16,7 +16,7 @@ CELLS_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 .PHONY: test lint pytest release
 
 # continuous integration
-test: lint pytest io-test unit gls top-smoke synth pack-check mutants
+test: lint pytest io-test unit gls top-smoke header-check synth pack-check mutants
 
 # the vendor black boxes only declare the primitives
 $(BUILD)/lint/cells.vlt:

@@ -353,6 +353,19 @@ a SEED and working points in ``clock_loss`` that change at least one frame
 after the recovery) on the model's result and stops with an error when it does
 not hold.
 
+Header check
+------------
+
+A simulation check in ``node_top`` stops the run with "link results changed
+before the header was formed" when a link result changes in the two cycles
+after the next release, while the event header still reads it. Verilator then
+exits with status 1. The plusarg ``+bunch_early=N`` (N from 0 to 2) adds a
+bunch strobe in the link receivers N cycles before the first one. This moves
+the first change of the bunch numbers without changing their value.
+``make header-check`` runs ``smoke`` with N = 0, 1 and 2 and passes only when
+the first two runs pass without the message and the third fails with it,
+which shows both the check and the cycle of margin.
+
 Stand-in node
 -------------
 

@@ -11,6 +11,8 @@ TOP_LIST       ?= smoke lane_maxima overflow latency_skew
 TOP_FULL_LIST  ?= full_rate compact_patch reload clock_loss clock_loss_long reset_sys
 TOP_RESET_LIST ?= clock_loss clock_loss_long reset_sys
 TOP_ETH_LIST   ?= udp_registers udp_readout udp_reset
+TOP_ALL_LIST   ?= $(TOP_LIST) $(TOP_FULL_LIST) $(TOP_ETH_LIST)
+TOP_DROP_CASE  ?= smoke
 
 TOP_RTL_DEFAULT = rtl/l1t_pkg.sv $(filter-out rtl/l1t_pkg.sv rtl/io_shell_top.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL        ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(TOP_RTL_DEFAULT))
@@ -21,7 +23,8 @@ TOP_MAIN    := tb/top/tb_main.cpp
 TOP_VFLAGS  := --cc --exe --build --timing -j 0 --top-module tb_top -DL1T_TEST_PORT \
                -Wno-ZERODLY -Wno-MULTITOP -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY
 
-.PHONY: top-stub top-sim top-cases top-run top-smoke top-run-list top-full top-resets top-ethernet top-coverage top-selftest top-selftest-cases
+.PHONY: top-stub top-sim top-cases top-run top-smoke top-drop top-run-list top-full top-resets top-ethernet top-all \
+        top-coverage top-selftest top-selftest-cases
 
 # simulators; rtl warnings are left to the lint target and do not stop a simulation build
 
@@ -54,8 +57,18 @@ top-run: $(TOP_BUILD)/node/Vtb_top
 
 # smoke has a CRC error, reset_sys stops the oscillator and so resets the
 # system domain and moves the processing clock to the fallback and back
-top-smoke:
+top-smoke: top-drop
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="smoke reset_sys"
+
+# one decoded frame left out by the testbench must fail the slot check and nothing else
+top-drop: $(TOP_BUILD)/node/Vtb_top
+	@mkdir -p $(TOP_BUILD)/logs
+	@log=$(TOP_BUILD)/logs/$(TOP_DROP_CASE)-drop.log; \
+	if $(TOP_BUILD)/node/Vtb_top +case=$(TOP_CASES)/$(TOP_DROP_CASE) +drop_frame=1 > $$log 2>&1; \
+	then echo "$(TOP_DROP_CASE) with a dropped frame: PASSED but must fail"; cat $$log; exit 1; \
+	elif grep -q "frame missing outside a clock move" $$log && tail -n 1 $$log | grep -q " 0 failed"; \
+	then echo "$(TOP_DROP_CASE) with a dropped frame: fails as it must ($$(grep -m 1 'frame missing' $$log))"; \
+	else echo "$(TOP_DROP_CASE) with a dropped frame: fails, but not on the missing frame alone"; cat $$log; exit 1; fi
 
 top-run-list: $(TOP_BUILD)/node/Vtb_top
 	@mkdir -p $(TOP_BUILD)/logs
@@ -74,6 +87,9 @@ top-resets:
 
 top-ethernet:
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_ETH_LIST)"
+
+top-all:
+	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_ALL_LIST)"
 
 # line coverage of the rtl over a list of cases
 
@@ -106,14 +122,16 @@ top-coverage: $(TOP_BUILD)/cover/Vtb_top
 	        if (100 * covered < $(TOP_COVER_MIN) * lines) { print "error: below $(TOP_COVER_MIN)%"; exit 1 } }' \
 	  $(TOP_BUILD)/cover/total.info
 
-# harness self-test on the stand-in node: two cases must pass, every fault must fail
+# harness self-test on the stand-in node: two cases must pass, every fault must fail.
+# a fault with an equals sign is a testbench plusarg instead of a fault of the stand-in.
 
 TOP_MUST_FAIL := stub_wrong:none:frame_mismatch stub_unknown:none:cannot_use \
                  stub_missing:none:cannot_open stub_smoke:silent:no_output_frame \
                  stub_smoke:slow:over_the_limit stub_smoke:late:off_the_event_grid \
                  stub_smoke:stray:outside_a_frame stub_smoke:unaligned:not_aligned \
                  stub_smoke:noclock:no_system_clock stub_loss:none:is_not_idle \
-                 stub_loss:forget:after_the_recovery stub_oscillator:none:no_system_reset_seen
+                 stub_loss:forget:after_the_recovery stub_oscillator:none:no_system_reset_seen \
+                 stub_smoke:drop_frame=1:frame_missing_outside_a_clock_move
 
 top-selftest: $(TOP_BUILD)/stub/Vtb_top
 	@mkdir -p $(TOP_BUILD)/logs
@@ -126,8 +144,9 @@ top-selftest: $(TOP_BUILD)/stub/Vtb_top
 	done; \
 	for item in $(TOP_MUST_FAIL); do \
 	  name=$${item%%:*}; rest=$${item#*:}; fault=$${rest%%:*}; pattern=$$(echo $${rest#*:} | tr _ ' '); \
-	  log=$(TOP_BUILD)/logs/$$name-$$fault.log; \
-	  if $(TOP_BUILD)/stub/Vtb_top +case=$(TOP_BUILD)/cases/$$name +stub_fault=$$fault > $$log 2>&1; \
+	  log=$(TOP_BUILD)/logs/$$name-$${fault%%=*}.log; \
+	  case $$fault in *=*) option=+$$fault ;; *) option=+stub_fault=$$fault ;; esac; \
+	  if $(TOP_BUILD)/stub/Vtb_top +case=$(TOP_BUILD)/cases/$$name $$option > $$log 2>&1; \
 	  then echo "$$name $$fault: PASSED but must fail"; cat $$log; status=1; \
 	  elif grep -q "$$pattern" $$log; \
 	  then echo "$$name $$fault: fails as it must ($$(grep -m 1 "$$pattern" $$log))"; \

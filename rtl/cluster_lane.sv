@@ -111,6 +111,24 @@ module cluster_lane
       core[c] = role[c] == ROLE_NB_LOSE || role[c] == ROLE_NB_WIN || (role[c] == ROLE_CENTER && !joined);
     end
 
+`ifndef SYNTHESIS
+  // program rules that the sums rely on
+  logic [COLUMNS-1:0] center_role, core_before;
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) center_role[c] = role[c] == ROLE_CENTER;
+
+  always_ff @(posedge clk_proc) begin
+    if (!rst_proc && evaluate && |(center_role & (center_role - 1'b1)))
+      $error("center role in columns %b, one center per lane and row", center_role);
+    if (!rst_proc && evaluate && (joined || !field[178]) && center_role == '0)
+      $error("row %0d of a split evaluation without its center", joined ? 2 : 1);
+    if (!rst_proc && joined && |(core & core_before))
+      $error("core columns %b in both rows of a split evaluation", core & core_before);
+    core_before <= evaluate ? core : '0;
+  end
+`endif
+
   // Synthesis maps a 4:1 choice onto a six-input LUT of four LUT4, so the
   // last level is a PFUMX placed by hand, which halves the LUT4 count.
   for (genvar c = 0; c < COLUMNS; c++) begin : choice

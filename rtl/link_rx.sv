@@ -386,9 +386,16 @@ module link_rx #(
   // the stream runs in step with the release, so the shared strobes mark its words
   assign frame_ok = release_state == RELEASE_RUN && frame_complete;
 
-  always_ff @(posedge clk_proc)
+  // the bunch number follows the stream a cycle late, so the next one first
+  // reaches the output at the end of R + 3, a cycle after the header compare.
+  // A frame that stops in between is not aligned, and its number is unused.
+  logic [3:0] late_word;
+
+  always_ff @(posedge clk_proc) begin
+    late_word <= stream_word;
     if (release_state == RELEASE_RUN && bunch_strobe)
-      bunch <= {bunch[7:0], stream_word};
+      bunch <= {bunch[7:0], late_word};
+  end
 
   // the carry of the increment holds the count at its maximum
   assign crc_count_next = {1'b0, crc_count} + 1'b1;

@@ -363,10 +363,31 @@ module link_side #(
     realign_sclk <= realign_seen != realign_at_sclk;
   end
 
-  // strobes for words 2 to 4 and word 89 of the released frames
+  // strobes for word 89 and, a cycle late, words 2 to 4 of the released frames
+  localparam int BUNCH_INDEX = 2;
+
   logic [6:0] event_index;
   logic       result_strobe;
   logic       bunch_strobe;
+  logic       extra_strobe;
+
+`ifdef SYNTHESIS
+  assign extra_strobe = 1'b0;
+`else
+  // +bunch_early=N adds a bunch strobe N cycles ahead of the first one. The
+  // three strobes that follow still load the same number, so the frames are
+  // unchanged and only the header check can see the earlier change.
+  int bunch_early = 0;
+
+  initial begin
+    void'($value$plusargs("bunch_early=%d", bunch_early));
+    if (bunch_early < 0 || bunch_early > BUNCH_INDEX)
+      $fatal(1, "bunch_early must be 0 to %0d", BUNCH_INDEX);
+  end
+
+  assign extra_strobe = bunch_early == BUNCH_INDEX ? event_release :
+                        bunch_early > 0 && !event_release && event_index == 7'(BUNCH_INDEX - bunch_early);
+`endif
 
   // the strobes are registered a cycle ahead because they fan out to every
   // link, and each link drops them again if a release cuts the frame short
@@ -382,7 +403,8 @@ module link_side #(
       else if (event_index < 7'(l1t_pkg::FRAME_WORDS))
         event_index <= event_index + 1'b1;
       result_strobe <= !event_release && event_index == 7'(l1t_pkg::FRAME_WORDS - 2);
-      bunch_strobe <= event_release ? 1'b0 : (event_index >= 7'd1 && event_index <= 7'd3);
+      bunch_strobe <= extra_strobe ||
+                      (!event_release && event_index >= 7'(BUNCH_INDEX) && event_index <= 7'(BUNCH_INDEX + 2));
       result_valid <= result_strobe && !event_release;
     end
   end

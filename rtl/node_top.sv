@@ -335,8 +335,8 @@ module node_top
   end
 
   // link errors
-  // The compare reads the link results in R + 2 of the release that made
-  // them. The receivers load the next bunch numbers at the end of that cycle.
+  // The compare reads the link results in R + 2. The receivers shift in the
+  // next bunch numbers from the end of R + 3, which leaves a cycle of margin.
   logic [31:0] error_bits;
   logic [11:0] bunch_delay;
   logic        down_delay;

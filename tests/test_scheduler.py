@@ -1,4 +1,6 @@
 import collections
+import copy
+import dataclasses
 
 import pytest
 
@@ -347,6 +349,99 @@ def test_ring_area_is_zero(request, name):
 def test_self_check_passes(request, name):
     schedule = outcome(request, name)
     scheduler.check(schedule, schedule.cmap, schedule.cabling)
+
+
+# program rules that the lanes rely on
+
+def planted(schedule):
+    return dataclasses.replace(schedule, rows=copy.deepcopy(schedule.rows),
+                               bank_map=copy.deepcopy(schedule.bank_map))
+
+
+def split_rows(schedule):
+    return [(t, lane) for t, row in enumerate(schedule.rows[:WINDOW])
+            for lane, field in enumerate(row.lanes) if field.valid and not field.last]
+
+
+def core_in_another_column(schedule):
+    rams = ram_of(schedule)
+    taken = {(rams[k], schedule.slot_of[k]) for k in rams}
+    for center in range(CELLS):
+        core = schedule.cmap.core(center)
+        for moved in core[1:]:
+            group = rams[moved] // 10
+            for other in core:
+                column = rams[other] // COLUMN_RAMS
+                for ram in range(COLUMN_RAMS * column, COLUMN_RAMS * (column + 1)):
+                    free = [slot for slot in range(16) if (ram, slot) not in taken]
+                    if other != moved and ram // 10 == group and free:
+                        return moved, other, ram, free[0]
+    pytest.fail("no core cell can move into the column of another in its own write group")
+
+
+def port_a_unused(row, column, select):
+    return not any(field.valid and field.a_slots[column][1] != 0 and field.a_slots[column][0] == select
+                   for field in row.lanes)
+
+
+def neighbor_read_again(schedule):
+    for t, lane in split_rows(schedule):
+        first, second = schedule.rows[t].lanes[lane], schedule.rows[t + 1].lanes[lane]
+        for column, (select, role) in enumerate(first.a_slots):
+            if role in (2, 3) and second.a_slots[column][1] == 0 and \
+                    port_a_unused(schedule.rows[t + 1], column, select):
+                return t, lane, column, COLUMN_RAMS * column + select
+    pytest.fail("no split evaluation leaves a neighbor column free in its second row")
+
+
+@pytest.mark.parametrize("where", ["bank map", "program"])
+def test_core_cells_sharing_a_column_are_rejected(schedule, where):
+    bad = planted(schedule)
+    if where == "bank map":
+        # inside its own write group, so that no write class clashes
+        moved, other, ram, slot = core_in_another_column(schedule)
+        link, p = next((link, p) for link in range(LINKS) for p in range(POSITIONS)
+                       if schedule.cabling.cell_at[link][p] == moved)
+        bad.bank_map[link][p] = (ram // 10, ram % 10, slot)
+        pattern = rf"core cells ({moved} and {other}|{other} and {moved}) share read column {ram // COLUMN_RAMS}"
+    else:
+        t, lane, column, ram = neighbor_read_again(schedule)
+        bad.rows[t + 1].ram_a[ram] = bad.rows[t].ram_a[ram]
+        bad.rows[t + 1].lanes[lane].a_slots[column] = bad.rows[t].lanes[lane].a_slots[column]
+        pattern = rf"core cell \d+ is read twice in read column {column}"
+    with pytest.raises(scheduler.ScheduleError, match=pattern):
+        scheduler.check(bad, bad.cmap, bad.cabling)
+
+
+def test_two_centers_in_a_lane_row_are_rejected(schedule):
+    bad = planted(schedule)
+    t, lane = next((t, lane) for t, row in enumerate(bad.rows)
+                   for lane, field in enumerate(row.lanes) if field.valid)
+    field = bad.rows[t].lanes[lane]
+    column = next(c for c in range(COLUMNS) if field.a_slots[c][1] == 0)
+    field.a_slots[column] = (0, 1)
+    with pytest.raises(scheduler.ScheduleError,
+                       match=rf"row {t} lane {lane}: center role in columns \[.*\], a lane evaluates "
+                             "at most one center in a row"):
+        scheduler.check(bad, bad.cmap, bad.cabling)
+
+
+@pytest.mark.parametrize("part", ["first", "second"])
+def test_split_evaluation_without_its_center_is_rejected(schedule, part):
+    bad = planted(schedule)
+    splits = split_rows(bad)
+    if not splits:
+        pytest.fail("the generated program has no split evaluation")
+    t, lane = splits[0]
+    if part == "second":
+        t += 1
+    field = bad.rows[t].lanes[lane]
+    column = next(c for c in range(COLUMNS) if field.a_slots[c][1] == 1)
+    field.a_slots[column] = (field.a_slots[column][0], 0)
+    with pytest.raises(scheduler.ScheduleError,
+                       match=rf"row {t} lane {lane}: the {part} row of the split evaluation of center "
+                             rf"{field.center} does not read the center"):
+        scheduler.check(bad, bad.cmap, bad.cabling)
 
 
 @pytest.mark.slow

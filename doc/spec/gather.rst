@@ -53,6 +53,12 @@ rules below. The scheduler never returns a bank map that breaks one of them.
      - A lane reads one core cell per column, and the geometry table and the
        candidate record list core cells in column order.
 
+The hardware does not check the third rule. The self-check of the scheduler
+(``scheduler.check``) rejects a bank map in which two core cells of a center
+share a read column, and a program that reads a core cell of one evaluation in
+both of its rows. In simulation the lane reports a column that carries a core
+role in both rows of a split evaluation.
+
 A fourth rule is a target rather than a requirement. A center's list should
 have at most two cells in any column, because a lane has two slots per column.
 An evaluation whose list breaks it is split over two rows (see below). A
@@ -64,10 +70,13 @@ target.
 Read order
 ----------
 
-In every row each of the eight lanes evaluates at most one center. A center
-may be evaluated on any lane, and the lanes need not evaluate the same number
-of centers. The program must evaluate every center exactly once, within rows 0
-to 79. Rows after the last evaluation are empty (valid = 0).
+In every row each of the eight lanes evaluates at most one center, so a lane
+row carries the center role in at most one column. The self-check rejects a
+lane row with the center role in more than one column, and in simulation the
+lane reports one. A center may be evaluated on any lane, and the lanes need
+not evaluate the same number of centers. The program must evaluate every
+center exactly once, within rows 0 to 79. Rows after the last evaluation are
+empty (valid = 0).
 
 The evaluation order is the order in which evaluations complete, by the row
 that carries last = 1 and within a row by ascending lane. The candidate table
@@ -113,9 +122,11 @@ An evaluation is split over two consecutive rows of one lane when its list
 does not fit one row. With 20 columns that happens almost only when a port
 that a cell needs is busy or reads another address in the row. Both rows
 carry the same center, the first with last = 0 and the second with last = 1.
-The center is read with role 1 in both rows and counted once. Every other list
-cell is read in exactly one of the two rows. An evaluation never spans more
-than two rows.
+The center is read with role 1 in both rows and counted once, because the
+second row tests the neighbors against it. The self-check rejects a split
+evaluation that misses the center in either row, and in simulation the lane
+reports such a row. Every other list cell is read in exactly one of the two
+rows. An evaluation never spans more than two rows.
 
 Lane cost
 ---------

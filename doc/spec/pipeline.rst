@@ -22,8 +22,10 @@ Cycle plan
      - the cell of link 4u + j, position p, at port B of its RAM with write
        enable (all units u at once)
    * - R + 90
-     - CRC and bunch number result of every link for the event. The bunch
-       number is replaced by the next event's at the end of R + 92
+     - CRC and bunch number result of every link for the event. The event
+       header reads the results up to R + 92, and the receivers shift in the
+       next event's bunch number from the end of R + 93, which leaves the
+       header one cycle of margin
    * - R + 90 + t
      - program row t's addresses at the RAM ports, t = 0 to 79
    * - R + 92 + t

@@ -37,6 +37,9 @@ RELEASE_MARGIN = 2
 RELEASE_WAIT = 13
 FIRST_BUNCH = 1000
 
+# empty frame slots allowed at each clock move
+MOVE_EMPTY_SLOTS = 2
+
 
 @dataclass
 class Case:
@@ -177,6 +180,7 @@ def write_stub_cases(out: Path) -> list[str]:
     write_case(out / "stub_unknown", smoke)
     del smoke.options["resets"]
     smoke.options["clock_loss"] = "2 5000"
+    smoke.options["empty_slots"] = MOVE_EMPTY_SLOTS
     write_case(out / "stub_loss", smoke)
     del smoke.options["clock_loss"]
     smoke.options["oscillator_stop"] = "2 1000"
@@ -396,6 +400,7 @@ def case_clock_loss() -> Case:
     case = model_case(setup, batch, random.Random(28))
     new_config = second_set(setup, case, 2)
     case.options["clock_loss"] = "6 5000"
+    case.options["empty_slots"] = MOVE_EMPTY_SLOTS
     plain = model.Node(dataclasses.replace(new_config, seed=common.config.seed,
                                            emf=common.config.emf, iso=common.config.iso))
     after = zip(case.corrupted()[6:], case.expected[6:])
@@ -412,6 +417,7 @@ def case_clock_loss_long() -> Case:
     batch = [source.event(electrons=2, jets=1) for _ in range(4)]
     case = model_case(setup, batch, random.Random(30))
     case.options["clock_loss"] = "2 800000"
+    case.options["empty_slots"] = MOVE_EMPTY_SLOTS
     return case
 
 
@@ -423,6 +429,7 @@ def case_reset_sys() -> Case:
     batch = [source.event(electrons=2, jets=1) for _ in range(6)]
     case = model_case(setup, batch, random.Random(29))
     case.options["oscillator_stop"] = "3 1000"
+    case.options["empty_slots"] = MOVE_EMPTY_SLOTS
     return case
 
 # ethernet cases
@@ -719,6 +726,7 @@ def case_udp_registers() -> Case:
     through_udp = {address for address, _ in calibration}
     case.writes = [(address, data) for address, data in case.writes if address not in through_udp]
     case.options["clock_loss"] = "4 5000"
+    case.options["empty_slots"] = MOVE_EMPTY_SLOTS
 
     script = Script()
     script.add("boot")
@@ -820,6 +828,7 @@ def case_udp_reset() -> Case:
     batch = [source.event(electrons=2, jets=1) for _ in range(5)]
     case = model_case(setup, batch, random.Random(33))
     case.options["oscillator_stop"] = "3 1000"
+    case.options["empty_slots"] = MOVE_EMPTY_SLOTS
 
     script = Script()
     script.add("boot")

@@ -1811,9 +1811,12 @@ def check(schedule_: Schedule, cmap: CellMap, cabling: Cabling,
         raise ScheduleError("check failed: " + "; ".join(problems))
 
     for c in range(n):
-        columns = [ram_of[k] // COLUMN_RAMS for k in cmap.core(c)]
-        if len(set(columns)) != len(columns):
-            fail(f"center {c}: core cells share a read column")
+        column_of = {}
+        for k in cmap.core(c):
+            column = ram_of[k] // COLUMN_RAMS
+            if column in column_of:
+                fail(f"center {c}: core cells {column_of[column]} and {k} share read column {column}")
+            column_of[column] = k
         expected = sorted(cmap.core(c), key=lambda k: ram_of[k] // COLUMN_RAMS)
         if list(schedule_.core_in_column_order[c]) != expected:
             fail(f"center {c}: core cells not listed in column order")
@@ -1857,9 +1860,9 @@ def check(schedule_: Schedule, cmap: CellMap, cabling: Cabling,
                      f"{current['center']} is finished")
                 current = None
             if current is None:
-                current = {"center": field_.center, "rows": 0, "cells": []}
+                current = {"center": field_.center, "rows": 0, "cells": [], "core": {}}
             current["rows"] += 1
-            center_seen = 0
+            center_columns = []
             for column in range(COLUMNS):
                 ram_row, role = field_.a_slots[column]
                 b_row = field_.b_slots[column]
@@ -1874,6 +1877,8 @@ def check(schedule_: Schedule, cmap: CellMap, cabling: Cabling,
                     if role not in (ROLE_CENTER, ROLE_NEIGHBOR_LOSE, ROLE_NEIGHBOR_WIN, ROLE_RING):
                         fail(f"row {t} lane {lane} column {column}: reserved role {role}")
                         continue
+                    if role == ROLE_CENTER:
+                        center_columns.append(column)
                     if ram_row >= COLUMN_RAMS:
                         fail(f"row {t} lane {lane} column {column}: {name} slot row {ram_row}")
                         continue
@@ -1890,15 +1895,34 @@ def check(schedule_: Schedule, cmap: CellMap, cabling: Cabling,
                         continue
                     if readable[cell] > t:
                         fail(f"row {t} lane {lane}: cell {cell} is read before it is written")
+
+                    # the second row of a split evaluation reads its center again, not as a core cell
+                    if role in (ROLE_NEIGHBOR_LOSE, ROLE_NEIGHBOR_WIN) or \
+                            (role == ROLE_CENTER and current["rows"] == 1):
+                        other = current["core"].get(column)
+                        if other == cell:
+                            fail(f"center {field_.center}: core cell {cell} is read twice in "
+                                 f"read column {column}")
+                        elif other is not None:
+                            fail(f"center {field_.center}: core cells {other} and {cell} share "
+                                 f"read column {column}")
+                        current["core"][column] = cell
+
                     if role == ROLE_CENTER:
-                        center_seen += 1
                         if cell != field_.center:
                             fail(f"row {t} lane {lane}: center slot reads cell {cell}, "
                                  f"not center {field_.center}")
                     else:
                         current["cells"].append((cell, role))
-            if center_seen != 1:
-                fail(f"row {t} lane {lane}: center {field_.center} read {center_seen} times")
+            if len(center_columns) > 1:
+                fail(f"row {t} lane {lane}: center role in columns {center_columns}, "
+                     "a lane evaluates at most one center in a row")
+            elif not center_columns and (current["rows"] > 1 or not field_.last):
+                part = "first" if current["rows"] == 1 else "second"
+                fail(f"row {t} lane {lane}: the {part} row of the split evaluation of center "
+                     f"{field_.center} does not read the center")
+            elif not center_columns:
+                fail(f"row {t} lane {lane}: center {field_.center} is not read")
             if not field_.last:
                 if current["rows"] > 1:
                     fail(f"row {t} lane {lane}: center {field_.center} spans more than two rows")
@@ -1916,7 +1940,9 @@ def check(schedule_: Schedule, cmap: CellMap, cabling: Cabling,
             if got != want:
                 missing = sorted(set(want) - set(got))
                 extra = sorted(set(got) - set(want))
-                fail(f"center {c}: cells missing {missing[:4]}, unexpected {extra[:4]}")
+                twice = sorted({k for k in got if got.count(k) > 1})
+                fail(f"center {c}: cells missing {missing[:4]}, unexpected {extra[:4]}"
+                     + (f", read more than once {twice[:4]}" if twice else ""))
             for k, role in cells:
                 if k in cmap.neighbors[c]:
                     expect = ROLE_NEIGHBOR_WIN if c < k else ROLE_NEIGHBOR_LOSE

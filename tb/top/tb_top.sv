@@ -72,6 +72,8 @@ module tb_top;
   int           stop_event = -1;
   longint       stop_ns = 0;
   bit           stop_oscillator = 1'b0;
+  int           empty_slots = -1;
+  int           drop_frame = 0;
 
   // run state
   bit           started = 1'b0;
@@ -84,12 +86,20 @@ module tb_top;
   int           stream_errors = 0;
   int           frames_seen = 0;
   int           missing_frames = -1;
+  int           slot_errors = 0;
+  longint       run_ps = NEVER;
+  int           frames_after_run = 0;
   longint       resume_frame = NEVER;
   longint       stop_ps = NEVER;
   longint       return_ps = NEVER;
   bit           bunch_stopped = 1'b0;
   bit           osc_stopped = 1'b0;
   logic [31:0]  kept[logic [23:0]];
+
+  // clock moves seen through STATUS, each with the reads that bound it
+  string        move_name[$];
+  longint       move_from[$];
+  longint       move_to[$];
 
   // ethernet case
   localparam longint REPLY_TIMEOUT_PS = 100 * 1000000;
@@ -573,6 +583,10 @@ module tb_top;
             ok = tokens.size() == 2 && value[0] > 0;
             if (ok) timeout_us = value[0];
           end
+          "empty_slots": begin
+            ok = tokens.size() == 2 && value[0] >= 0 && value[0] <= 100;
+            if (ok) empty_slots = int'(value[0]);
+          end
           "clock_loss", "oscillator_stop": begin
             ok = tokens.size() == 3 && stop_event < 0 && value[0] >= 1 && value[0] < 1000000
                  && value[1] >= 100 && value[1] <= 2000000;
@@ -623,6 +637,8 @@ module tb_top;
       setup_error($sformatf("clock stop before event %0d, the case has %0d", stop_event, events));
     if (stop_event >= 0 && switch_event >= stop_event)
       setup_error($sformatf("switch at event %0d comes after the clock stop", switch_event));
+    if (empty_slots >= 0 && stop_event < 0)
+      setup_error("empty_slots given, but the case stops no clock");
     foreach (bit_errors[i]) begin
       if (bit_errors[i].event_index >= events)
         setup_error($sformatf("bit error in event %0d, the case has %0d", bit_errors[i].event_index, events));
@@ -742,8 +758,14 @@ module tb_top;
           frame.bits[FRAME_BITS - 1 - index] = out_p[k];
         end
       end
-      seen.push_back(frame);
-      frames_seen++;
+      // +drop_frame leaves out one frame after the RUN write, so that the slot check can be seen to fail
+      if (run_ps != NEVER && frame.start_ps >= run_ps) frames_after_run++;
+      if (drop_frame > 0 && frames_after_run == drop_frame) begin
+        $display("frame at %0d ps dropped by the testbench (+drop_frame=%0d)", frame.start_ps, drop_frame);
+      end else begin
+        seen.push_back(frame);
+        frames_seen++;
+      end
       if ($test$plusargs("show_frames")) $display("frame %0d ps %s", frame.start_ps, header_text(frame.bits));
       t = frame.start_ps + FRAME_PS + UI_PS / 4;
       #(t - $time);
@@ -793,10 +815,16 @@ module tb_top;
   endtask
 
   task automatic finish_run(int passed, int failed);
-    int code = (failed > 0 || setup_errors > 0 || stream_errors > 0 || ethernet_errors > 0) ? 1 : 0;
+    int code = (failed > 0 || setup_errors > 0 || stream_errors > 0 || slot_errors > 0 || ethernet_errors > 0) ? 1 : 0;
     string result = $sformatf("%0d passed, %0d failed", passed, failed);
     if (stream_errors > 0) $display("%0d output stream errors", stream_errors);
     if (missing_frames >= 0) result = {result, $sformatf(", %0d frames missing", missing_frames)};
+    if (missing_frames >= 0 && move_name.size() > 0 && stop_oscillator)
+      result = {result, $sformatf(" (%0d allowed at each of %0d clock moves, the first not limited)",
+                                  empty_slots < 0 ? 0 : empty_slots, move_name.size())};
+    else if (missing_frames >= 0 && move_name.size() > 0)
+      result = {result, $sformatf(" (%0d allowed at each of %0d clock moves)", empty_slots < 0 ? 0 : empty_slots,
+                                  move_name.size())};
     if (ethernet_case) result = {result, $sformatf(", %0d ethernet errors", ethernet_errors)};
     $display("%s", result);
     tb_finish(code);
@@ -875,7 +903,7 @@ module tb_top;
       else if (event_of_slot.exists(slot)) frame_of[event_of_slot[slot]] = i;
       else check_lead_frame(i, "trailing");
     end
-    if (stop_event >= 0) measure_gaps(window_end);
+    check_slots($time);
 
     for (int e = 0; e < events; e++) begin
       bit good = 1'b1;
@@ -913,38 +941,84 @@ module tb_top;
     finish_run(passed, failed);
   endtask
 
-  // output windows without a frame
-  task automatic measure_gaps(longint window_end);
+  function automatic void add_move(string name, longint from_ps, longint to_ps);
+    move_name.push_back(name);
+    move_from.push_back(from_ps);
+    move_to.push_back(to_ps);
+  endfunction
+
+  // A stretch belongs to a move when it overlaps the STATUS reads around the move widened by a
+  // slot, because a frame that started before STATUS changed can end after the read.
+  function automatic int move_of(longint from_ps, longint to_ps);
+    foreach (move_name[m])
+      if (from_ps <= move_to[m] + EVENT_PS && to_ps >= move_from[m] - EVENT_PS) return m;
+    return -1;
+  endfunction
+
+  function automatic void empty_stretch(longint from_ps, longint to_ps, longint slots, ref int count[]);
+    int m;
+    if (slots <= 0) return;
+    missing_frames += int'(slots);
+    m = move_of(from_ps, to_ps);
+    $display("no frame from %0d to %0d ps (%0.2f us, %0d frames missing)", from_ps, to_ps,
+             real'(to_ps - from_ps) / 1.0e6, slots);
+    if (m >= 0) begin
+      count[m] += int'(slots);
+      return;
+    end
+    $display("error: frame missing outside a clock move, %0d slots empty from %0d to %0d ps", slots, from_ps, to_ps);
+    slot_errors++;
+  endfunction
+
+  // every frame slot from the RUN write to the end of the run
+  task automatic check_slots(longint end_ps);
+    int count[];
     int previous = -1;
+    int allowed = empty_slots < 0 ? 0 : empty_slots;
     longint gap;
     longint slots;
     longint residue;
+
     missing_frames = 0;
+    count = new[move_name.size()];
+    foreach (count[m]) count[m] = 0;
     foreach (seen[i]) begin
-      if (seen[i].start_ps < stop_ps) begin
-        previous = i;
-        continue;
-      end
+      if (seen[i].start_ps < run_ps) continue;
       if (previous < 0) begin
-        $display("error: no output frame before the clock stop");
-        stream_errors++;
-        return;
-      end
-      gap = seen[i].start_ps - seen[previous].start_ps;
-      slots = (gap + EVENT_PS / 2) / EVENT_PS;
-      residue = gap - slots * EVENT_PS;
-      if (residue > UI_PS / 2 || residue < -UI_PS / 2)
-        $display("output grid moved by %0d ps at %0d ps", residue, seen[i].start_ps);
-      if (slots > 1) begin
-        missing_frames += int'(slots - 1);
-        $display("no frame from %0d to %0d ps (%0.2f us, %0d frames missing)", frame_end_ps(previous),
-                 seen[i].start_ps, real'(seen[i].start_ps - frame_end_ps(previous)) / 1.0e6, slots - 1);
+        empty_stretch(run_ps, seen[i].start_ps, (seen[i].start_ps - run_ps) / EVENT_PS, count);
+      end else begin
+        gap = seen[i].start_ps - seen[previous].start_ps;
+        slots = (gap + EVENT_PS / 2) / EVENT_PS;
+        residue = gap - slots * EVENT_PS;
+        if (residue > UI_PS / 2 || residue < -UI_PS / 2)
+          $display("output grid moved by %0d ps at %0d ps", residue, seen[i].start_ps);
+        empty_stretch(frame_end_ps(previous), seen[i].start_ps, slots - 1, count);
       end
       previous = i;
-      if (frame_end_ps(i) >= window_end) return;
     end
-    $display("error: no output frame after the clock stop");
-    stream_errors++;
+
+    // a frame that started less than a frame length ago is still being decoded
+    if (previous < 0) empty_stretch(run_ps, end_ps, (end_ps - FRAME_PS - UI_PS - run_ps) / EVENT_PS, count);
+    else empty_stretch(frame_end_ps(previous), end_ps,
+                       (end_ps - FRAME_PS - UI_PS - seen[previous].start_ps) / EVENT_PS, count);
+
+    foreach (move_name[m]) begin
+      // The specification gives no figure for the time without a processing clock after an
+      // oscillator stop, so that move is reported and not limited.
+      if (stop_oscillator && m == 0) begin
+        $display("clock move %0d, %s between %0d and %0d ps: %0d frame slots empty, not limited after an oscillator stop",
+                 m + 1, move_name[m], move_from[m], move_to[m], count[m]);
+        continue;
+      end
+      if (count[m] > allowed) begin
+        $display("error: clock move %0d, %s between %0d and %0d ps: %0d frame slots empty, %0d allowed",
+                 m + 1, move_name[m], move_from[m], move_to[m], count[m], allowed);
+        slot_errors++;
+      end else begin
+        $display("clock move %0d, %s between %0d and %0d ps: %0d frame slots empty, %0d allowed",
+                 m + 1, move_name[m], move_from[m], move_to[m], count[m], allowed);
+      end
+    end
   endtask
 
   // The release of an event comes 5 to 48 cycles after its frame starts (input delay plus
@@ -1065,6 +1139,7 @@ module tb_top;
       if (status != STATUS_OK) setup_error($sformatf("STATUS read during the clock loss: status %0d", status));
       if (!fallback && status == STATUS_OK && rdata[2] && !rdata[3]) begin
         fallback = 1'b1;
+        add_move("to the fallback clocks", stop_ps, $time);
         $display("%0t ps: STATUS %02h, on the fallback clocks %0d ns after the stop", $time, rdata[7:0],
                  ($time - stop_ps) / 1000);
       end
@@ -1160,12 +1235,20 @@ module tb_top;
     bit fallback = 1'b0;
     longint deadline = $time + align_timeout_us * 1000000;
     longint ready_ps;
+    longint fallback_ps = 0;
 
     // first access after the processing reset
     forever begin
       read_register(REG_STATUS, status, rdata);
-      if (status == STATUS_OK && rdata[2]) fallback = 1'b1;
-      if (fallback && status == STATUS_OK && !rdata[2]) break;
+      if (status == STATUS_OK && rdata[2]) begin
+        if (!fallback && stop_oscillator) add_move("to the fallback clocks", stop_ps, $time);
+        fallback = 1'b1;
+        fallback_ps = $time;
+      end
+      if (fallback && status == STATUS_OK && !rdata[2]) begin
+        add_move("back to the link clocks", fallback_ps, $time);
+        break;
+      end
       if ($time > deadline) begin
         setup_error($sformatf("not back on the link clocks %0d us after the return, STATUS %08h",
                               ($time - return_ps) / 1000000, rdata));
@@ -1563,6 +1646,7 @@ module tb_top;
     longint deadline;
 
     clock_seen = 1'b0;
+    void'($value$plusargs("drop_frame=%d", drop_frame));
     load_case();
     if (setup_errors > 0) finish_run(0, events);
     $display("case %s: %0d events, %0d configuration writes", case_dir, events, config_addr.size());
@@ -1629,6 +1713,7 @@ module tb_top;
     // run
     register_retry(1'b1, REG_CTRL, 32'h1, rdata, ok);
     if (!ok) finish_run(0, events);
+    run_ps = $time;
     first_event_frame = current_frame() + lead_frames;
 
     // bc0 placed so that the bunch count at each event's first crossing is its bunch number

@@ -118,10 +118,13 @@ test are listed as well as targets not met.
    formal equivalence check was run (runs/gls-02-node.md).
 6. Two frame slots (about 2 us) stay empty at each move between the link and
    fallback clocks, because the clock switch and the processing reset leave
-   no room for a frame, and a stopped oscillator stops the fallback PLL, so
-   no frame leaves until the processing clock runs again
-   (runs/top-03-recovery.md). The top-level testbench prints missing frames
-   but no case fails on them. The node has no reset pin, so a reset of one
+   no room for a frame (runs/top-03-recovery.md). The top-level testbench
+   fails a case that loses more slots at a move than the two it declares,
+   or any slot outside a move. A stopped oscillator also stops the fallback
+   PLL, and the specification gives no figure for the time without frames
+   that follows. In reset_sys and udp_reset a 1 us stop leaves six slots
+   (5.07 us) empty, which the testbench prints without a limit
+   (runs/top-05-frames.md). The node has no reset pin, so a reset of one
    domain alone is covered only by the unit testbenches.
 7. The link tap is not tracked after lock. Taps are kept through resets, so
    a link that drifts slowly out of its eye is centered again only by
@@ -156,16 +159,14 @@ test are listed as well as targets not met.
 16. The lanes rely on three rules of the gather programs (core cells in
     distinct columns, one center per lane and row, the center of a split
     evaluation in both rows), which the specification sets for every
-    program (Gather, sections Bank map, Read order and Evaluation split) and
-    the hardware does not check. The scheduler's own check tests the first
-    rule, and the other two were not looked for in it. A program that breaks them gives wrong sums instead of
-    an error. One adder of each lane folds the core mask into hand-placed
-    carry cells (INIT 16'hC6CC), whose behavior is taken from the Yosys
-    simulation model of the cell and has not been seen on a device.
-17. The event header reads the link results two cycles after the release
-    that sets them, and the receivers load the next bunch numbers at the
-    end of that cycle, so the pipeline has no margin on the bunch number. A
-    simulation check reports a change, but it was not shown to catch one.
-18. The cluster outside its lanes (the position unit's moment multipliers)
+    program (Gather, sections Bank map, Read order and Evaluation split).
+    The scheduler's check rejects a program that breaks any of them, and
+    simulation-only checks in the lanes stop a run on the two that a lane
+    can see, but the synthesized hardware does not check them, and a
+    program that breaks them gives wrong sums. One adder of each lane folds
+    the core mask into hand-placed carry cells (INIT 16'hC6CC), whose
+    behavior is taken from the Yosys simulation model of the cell and has
+    not been seen on a device.
+17. The cluster outside its lanes (the position unit's moment multipliers)
     reaches 147.9 MHz alone against the 160 MHz that each unit is given out
     of context (runs/ooc-cluster.md, section Lane logic cells).

@@ -44,6 +44,7 @@ wirelength fell by 7%.
 | HeAP, group regions | 1 | 939,513 | 131,575 | 108,636 | |
 | static, store by column | 1 | 852,825 | 127,111 | | |
 | static, store by column | 2 | 871,778 | 127,923 | 109,172 | |
+| HeAP, density at most 0.8, no floorplan | 1 | 1,045,004 | 135,465 | | |
 
 The routes were stopped after the iterations shown, since none moved below
 100,000 overused wires.
@@ -73,16 +74,29 @@ take 65 to 75% of the device's horizontal and vertical wires in every run:
 | store by column, seed 2 | 75% | 65% |
 
 A quarter of the wires in use are overused, and a quarter of the overuse
-falls on the tiles' own input wires. The placer's choice changes the figures by a
+falls on the tiles' own input wires. Spreading the cells more evenly (HeAP
+with a maximum placement density of 0.8) left that part unchanged (33,932
+wires) and lengthened the rest. The placer's choice changes the figures by a
 few percent. The wire demand of the netlist therefore has to fall by about
-a quarter before the node can route, which a floorplan cannot do. Each RAM
-word reaches every lane by design (Gather, section Slot organization), so the next
-attempt must change how the lanes consume it: adding the ring cells of port B
-beside the store instead of sending every port B sum to all eight lanes, and
-fewer, wider lane stages, are the candidates. Neither was tried.
+a quarter before the node can route, which a floorplan cannot do.
+
+Each RAM word reaches every lane by design (Gather, section Slot
+organization), so 2,240 bits of RAM output fan out to eight lanes, and each
+lane then adds terms from all 20 read columns. A column-major arrangement
+would turn this around: a unit beside each read column chooses, masks and
+compares the slots of all eight lanes, and each lane's sums are added along
+the RAM rows, five columns to a row and then four rows, with only the
+center's EM sent back to the columns. Counted as bits times tiles, the
+crossbar now needs about 540,000 (2,240 bits, each over a tree of about 240
+tiles that reaches eight lane regions). Column-major, the 31 bits of each
+lane's partial sums would take 16 steps of about 25 tiles along the rows and
+3 of about 30 between them, and the 9-bit center word a tree of about 300
+tiles, about 140,000 for the eight lanes. It changes the lane pipeline
+and the specification's slot organization, adds two or three cycles of
+latency for the center word, and needs a review of its own before any RTL.
+It was not tried.
 
 ## Not run
 
 Timing, hold and crossing checks of a routed node, its pack step and its
-bitstream. The HeAP run at a maximum placement density of 0.8 is recorded
-below if it finished.
+bitstream.
