@@ -9,11 +9,16 @@
 # multipliers and the eight multipliers of lane g. The logic is left free;
 # these fixed blocks pull each lane, sequencer and unit into its region.
 #
+# FLOORPLAN=columns in the environment fixes only the 80 store RAMs instead,
+# the four RAMs of a read column side by side and five columns to a RAM row
+# in snake order, so that the columns that a lane adds first lie together.
+#
 # Regions: four columns of 32 tiles by two rows (RAM rows 22 and 46 above,
 # 70 and 82 below). Groups 0 to 3 take the left half, where the links of
 # units 0 to 3 enter, and 4 to 7 the right half. The RAMs and multipliers of
 # the rest of the node (readout, position unit, receive buffer, registers)
 # stay free and take the sites left over.
+import os
 import re
 
 REGION_X = [(0, 31), (32, 63), (64, 95), (96, 127)]
@@ -82,6 +87,27 @@ def plan(ctx):
         raise RuntimeError("floorplan: no block matched")
 
 
+def plan_columns(ctx):
+    rows = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            rows.setdefault(loc.y, []).append((loc.x, str(bel)))
+    placed = 0
+    for k, y in enumerate(sorted(rows)):
+        sites = sorted(rows[y])
+        for j in range(5):
+            column = 5 * k + (j if k % 2 == 0 else 4 - j)
+            start = round(j * len(sites) / 5 + (len(sites) / 5 - 4) / 2)
+            for r in range(4):
+                ctx.cells["gathering.u_store.g_ram[%d].u_ram" % (4 * column + r)].setAttr("BEL", sites[start + r][1])
+                placed += 1
+    print("floorplan: fixed %d store RAMs by read column" % placed)
+
+
 # nextpnr runs the script with the design in the global ctx
 if "ctx" in globals():
-    plan(ctx)  # noqa: F821
+    if os.environ.get("FLOORPLAN") == "columns":
+        plan_columns(ctx)  # noqa: F821
+    else:
+        plan(ctx)  # noqa: F821

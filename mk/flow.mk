@@ -8,7 +8,8 @@ PNR_FLAGS  := --85k --speed 8 --package CABGA554 --lpf constraints/node.lpf --pl
 # to keep the routed result of a failing clock, never a release
 ROUTE_FLAGS ?= --router router2
 # FLOORPLAN=1 fixes the RAMs and multipliers of each group in one eighth of
-# the die; it shortens the lanes but has not made the node routable
+# the die, FLOORPLAN=columns the store RAMs by read column; neither has made
+# the node routable
 PLACE_FLAGS := $(if $(FLOORPLAN),--pre-place flow/floorplan.py)
 
 .PHONY: synth route-seed pnr pnr-seeds pack picture pack-check sta
@@ -32,7 +33,7 @@ route-seed: synth
 	mkdir -p $(FLOW_BUILD)/seed$(SEED)
 	python3 flow/cached.py $(FLOW_BUILD)/seed$(SEED)/route.stamp $(FLOW_BUILD)/node_top.json constraints/node.lpf \
 	  $(if $(FLOORPLAN),flow/floorplan.py) -- \
-	  nextpnr-ecp5 $(PNR_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) --seed $(SEED) --json $(FLOW_BUILD)/node_top.json \
+	  env FLOORPLAN=$(FLOORPLAN) nextpnr-ecp5 $(PNR_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) --seed $(SEED) --json $(FLOW_BUILD)/node_top.json \
 	    --report $(FLOW_BUILD)/seed$(SEED)/timing.json --write $(FLOW_BUILD)/seed$(SEED)/routed.json \
 	    --textcfg $(FLOW_BUILD)/seed$(SEED)/node_top.config --sdf $(FLOW_BUILD)/seed$(SEED)/routed.sdf \
 	    -l $(FLOW_BUILD)/seed$(SEED)/pnr.log -q

@@ -136,3 +136,17 @@ def test_a_design_without_the_blocks_fails():
     ctx = Context({"other": Cell("DP16KD")})
     with pytest.raises(RuntimeError, match="no block"):
         floorplan.plan(ctx)
+
+
+def test_store_columns_share_a_row():
+    cells = node_blocks()
+    ctx = Context(cells)
+    floorplan.plan_columns(ctx)
+    rows = {}
+    for column in range(20):
+        sites = [ctx.getBelLocation(cells[f"gathering.u_store.g_ram[{4 * column + r}].u_ram"].attrs["BEL"])
+                 for r in range(4)]
+        assert len({loc.y for loc in sites}) == 1
+        rows.setdefault(sites[0].y, []).append(column)
+    assert sorted(len(columns) for columns in rows.values()) == [5, 5, 5, 5]
+    assert "BEL" not in cells["gathering.g_seq[0].u_seq.late_program.0.0"].attrs

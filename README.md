@@ -33,8 +33,9 @@ The test command is `make test`, which `.ci/run` calls (as `make -j6`) after ins
 it needs. It lints the whole node, runs the pytest suite, the primitive,
 link and clock tests, every unit testbench, the gate-level runs of the
 gather unit, a short top-level run (`smoke` with a CRC error, `reset_sys`
-with a system reset), whole design synthesis and the nextpnr pack step, and
-the planted-fault checks.
+with a system reset), the missing-frame and header checks on bad inputs
+(`top-drop`, `header-check`), whole design synthesis and the nextpnr pack
+step, and the planted-fault checks.
 
 ```
 bash .ci/run          # as CI runs it, from a clean checkout
@@ -43,10 +44,12 @@ make release          # full-size runs, outside CI
 make model            # Murphi models, outside CI (Debian package rumur)
 ```
 
-`make release` runs place and route on four seeds side by side, the pack
-step, the placement picture, the full-length top-level runs, coverage and
-the gate-level runs. Results of a stage are reused only while the content of
-its inputs is unchanged.
+`make release` rebuilds every result in `runs/` from the committed files:
+place and route on four seeds side by side, the pack step, the placement
+picture, all thirteen top-level cases, coverage, the gate-level runs, the
+Murphi models, every unit out of context, the input and output shell, and
+the scheduler and efficiency studies. Results of a stage are reused only
+while the content of its inputs is unchanged.
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5 (`--placer static`),
 ecppack, Verilator, Icarus Verilog and Python 3.11 with numpy and pytest.

@@ -9,7 +9,7 @@ and router2 flags with `--timing-allow-fail` and `--router2-heatmap`:
 nextpnr-ecp5 --85k --speed 8 --package CABGA554 --lpf constraints/node.lpf --placer static \
   --router router2 --timing-allow-fail --seed S --pre-place flow/floorplan.py ...    # regions, seeds 1, 2
 nextpnr-ecp5 ... --placer heap --pre-place flow/floorplan.py ...                      # regions, HeAP, seed 1
-nextpnr-ecp5 ... --placer static --pre-place <store columns> ...                      # store by column, seeds 1, 2
+FLOORPLAN=columns nextpnr-ecp5 ... --placer static --pre-place flow/floorplan.py ...  # store by column, seeds 1, 2
 nextpnr-ecp5 ... --placer heap --placer-heap-beta 0.8 ...                             # no floorplan, seed 1
 ```
 
@@ -26,8 +26,8 @@ eight regions of 32 columns by half the rows, one per gather group, and fixes
 in region g the ten store RAMs that sequencer g addresses, the sequencer's
 program RAMs, the two table RAMs and two multipliers of threshold-and-gain
 unit g, and the eight multipliers of lane g (240 blocks). The second
-floorplan, run from a script outside the repository, fixed only the 80 store
-RAMs, the four RAMs of a read column side by side and five columns to a RAM
+(`FLOORPLAN=columns`, run from a scratch copy of the same code before it was
+added to the script) fixed only the 80 store RAMs, the four RAMs of a read column side by side and five columns to a RAM
 row in a snake order, so that the columns that each lane adds first lie close
 together.
 
