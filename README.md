@@ -172,4 +172,8 @@ test are listed as well as targets not met.
     not been seen on a device.
 17. The cluster outside its lanes (the position unit's moment multipliers)
     reaches 147.9 MHz alone against the 160 MHz that each unit is given out
-    of context (runs/ooc-cluster.md, section Lane logic cells).
+    of context. Moving the operand and product registers into the
+    multiplier cells reached 158.4 to 160.4 MHz, but nextpnr does not time
+    the multiplication inside a registered cell and the simulation model
+    has no registered mode, so it was not kept (runs/ooc-cluster.md,
+    sections Lane logic cells and Position multipliers, not kept).

@@ -204,3 +204,28 @@ The worst path of the final lane run goes from the neighbor test registers throu
 `cluster-lint` and `cluster-sim` pass, both case sets. The synthesized lane (flow script, with the Yosys cell models and the multiplier model of `sim/ecp5`) was compared cycle by cycle with the previous RTL on 60,000 cycles of random rows that keep the rules above, and with its own RTL on 40,000 cycles of unconstrained rows. The RTL was compared with the previous RTL on two runs of 300,000 cycles (about 23,000 maxima each). That bench is not in the repository. It failed, as it must, on a netlist with one CCU2C INIT changed and on one with a wrong stop bit.
 
 The run of the rest of `cluster` in the same target failed at 147.9 MHz, at a moment multiplier of the position unit (1.68 ns of routing from the multiplier to its register). That part was not changed here. The CCU2C fold rests on the Yosys model of the cell (propagate from the LUT4 with D high, generate from INIT[3:0]), and the INIT gives the same generate if the low byte is read as a LUT3 of A, B and C. No hardware was run. Hold, seeds other than 1 and 2 and a routed run of the node were not checked.
+
+## Position multipliers, not kept
+
+On 8edb5e3 the run of the rest of `cluster` failed at 147.9 MHz on `clk_proc` and reached 205.8 MHz on `clk_sys`. Its worst path was a moment multiplier between its fabric registers, placed 16 rows from the operand register and 17 rows from the product register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source position_unit.offset_y5_TRELLIS_FF_Q.Q
+Info:    routing  1.62  2.02 Net position_unit.offset_y5[64] (52,50) -> (50,34)
+Info:      logic  3.07  5.09 Source position_unit.product_y6[0]_TRELLIS_FF_Q_144_DI_MULT18X18D_P9.P6
+Info:    routing  1.68  6.76 Net position_unit.product_y6[0]_TRELLIS_FF_Q_144_DI[6] (50,34) -> (50,51)
+ERROR: Max frequency for clock 'clk_proc': 147.91 MHz (FAIL at 160.00 MHz)
+```
+
+The 18 moment multipliers were then instantiated as MULT18X18D cells that use their own input registers on A and B and their output register (`REG_INPUTA_CLK`, `REG_INPUTB_CLK` and `REG_OUTPUT_CLK` on `CLK0`) in place of the fabric operand and product registers, which keeps the unit's depth. Simulation builds kept the fabric registers under the same generate block.
+
+| Run | Change | TRELLIS_COMB | TRELLIS_FF | `clk_proc` | `clk_sys` |
+|---|---|---|---|---|---|
+| before | 8edb5e3 | 11,671 | 5,737 | 147.9 MHz | 205.8 MHz |
+| 1 | operand and product registers in the multipliers | 11,693 | 5,107 | 160.4 MHz | 220.4 MHz |
+| 2 | run 1, core columns decoded one stage earlier | 11,581 | 5,350 | 159.1 MHz | 212.6 MHz |
+| 3 | run 2, energies scaled by 2^(5 - shift) so that the shift is a fixed slice | 12,602 | 5,450 | 154.1 MHz | 197.5 MHz |
+| 4 | run 1, cell declarations from the Yosys library | 11,689 | 5,107 | 158.4 MHz | 205.1 MHz |
+| 5 | run 4, energies scaled one stage earlier, division multipliers registered | 13,037 | 5,141 | 156.3 MHz | 222.7 MHz |
+
+In runs 1 and 4 the core column selection, the table admission, the moment sum with its shift and a division product each came within 2.5% of 160 MHz, so the result depended on the placement. The change was not kept, for three reasons. nextpnr 0.11.1 times the registered cell only at its pins (0.04 ns setup at A and B, 0.58 ns clock to output at P) and not the multiplication between its registers, since a registered multiplier alone was reported at 658 MHz, so the figures of runs 1 to 5 leave out the multiplier's own delay. The multiplier model in `sim/ecp5` has no registered mode and stops with a fatal error on one, so the gate-level runs of the node could not run. And the two-cycle behavior of the registered cell was taken from its parameter names and the timing model, not from a device document. The cluster testbench and the top-level cases smoke, full_rate, lane_maxima and overflow gave the same frames and latencies on runs 3 to 5. `rtl/position.sv` keeps the fabric registers, and the unit stays at 147.9 MHz. A register between the core column selection and the multipliers, at the cost of one cycle of latency unless a cycle is found elsewhere in the unit, was not tried.
