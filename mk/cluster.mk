@@ -7,9 +7,13 @@ CLUSTER_CASES := $(CLUSTER_BUILD)/cases-$(CLUSTER_SEED)
 CLUSTER_ZERO  := $(CLUSTER_BUILD)/cases-$(CLUSTER_SEED)-seed0
 CLUSTER_PNR   := nextpnr-ecp5 --85k --speed 8 --package CABGA554 --out-of-context --placer static --freq 160
 
-.PHONY: unit cluster-lint cluster-sim cluster-synth cluster-units cluster-ooc
+.PHONY: unit cluster-lint cluster-sim cluster-rules cluster-synth cluster-units cluster-ooc
 
-unit: cluster-lint cluster-sim
+unit: cluster-lint cluster-sim cluster-rules
+
+# the lane's program-rule checks on planted fields
+cluster-rules:
+	sh tb/cluster/lane_rules.sh $(CLUSTER_BUILD)/rules
 
 # the package holds constants of every unit, so unused ones are expected here
 cluster-lint:
