@@ -44,7 +44,7 @@ GLS_SMOKE_TB_node_top     = tb/gls/node_top_shell.sv tb/top/top_tb_pkg.sv tb/top
 GLS_SMOKE_MODULE_node_top = tb_top
 GLS_SMOKE_MAIN_node_top   = tb/top/tb_main.cpp
 GLS_SMOKE_ARGS_node_top   = +case=tests/cases/smoke
-GLS_SMOKE_PASS_node_top   = ^[0-9]+ passed, 0 failed$$
+GLS_SMOKE_PASS_node_top   = ^[0-9]+ passed, 0 failed, 0 frames missing$$
 
 GLS_RTL         ?= $(GLS_RTL_$(GLS_TOP))
 GLS_DEFINES     ?= $(GLS_DEFINES_$(GLS_TOP))

@@ -61,21 +61,21 @@ was run on.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on 69194c6 (runs/top-04-ethernet.md) and e1e185d (runs/pnr-03-route.md) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on 69194c6 (runs/top-04-ethernet.md), e1e185d (runs/pnr-03-route.md) and fff5a14 (runs/top-05-frames.md) |
 | latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 15) | 136.8 to 137.9 cycles, spread below 0.4 ns within a case, the same before and after a clock loss (runs/top-03-recovery.md, commit 69194c6) |
 | no event lost on the compact-patch cabling | met in simulation | 120 of 120 on f055113 (runs/top-01-cases.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
 | live table switch without mixing configurations | met in simulation | reload case, 12 of 12 (runs/top-01-cases.md) |
-| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | three of three cases pass, links aligned 44 us after the return (runs/top-03-recovery.md) |
+| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | three of three cases pass, links aligned 44 us after the return (runs/top-03-recovery.md); every case fails on a slot lost beyond its allowance, on fff5a14 (runs/top-05-frames.md) |
 | every port has its pin and I/O standard | met | 93 pins checked against the package database (flow/pinplan.py) |
 | every clock crossing listed and bounded | met on the I/O shell only | constraints/crossings.csv, runs/io-shell-pnr.md |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
 | register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset, every datagram checked (runs/top-04-ethernet.md) |
 | every clock met on the full device, hold too, four seeds | not met | placed on every seed at 78% of the logic cells, routing does not converge with or without a floorplan, estimate clk_proc 46 to 64 MHz, on e1e185d (runs/pnr-03-route.md, runs/pnr-04-floorplan.md) |
-| 90% line coverage | met | 98.1% of `rtl/` lines over 13 cases on 69194c6 (runs/top-04-ethernet.md) |
-| gate-level smoke test and four-state run of the node | met | both pass on e1e185d, 735 s and 1009 s (runs/gls-02-node.md) |
+| 90% line coverage | met | 98.2% of `rtl/` lines over 13 cases on e0b62e6 (runs/top-05-frames.md) |
+| gate-level smoke test and four-state run of the node | met | both pass on e0b62e6, 843 s and 622 s (runs/top-05-frames.md, runs/gls-02-node.md) |
 | field upgrade | not started | known issue 9 |
-| CI in about twenty minutes | met | 13 min 8 s from a fresh clone with an empty HOME on 59817a4, on a shared machine |
+| CI in about twenty minutes | met | 11 min 35 s from a fresh clone with an empty HOME on e0b62e6, on a shared machine |
 
 ## Known issues
 

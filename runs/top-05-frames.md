@@ -67,6 +67,29 @@ selection's settle time (64 system cycles), the simulated PLL lock (16
 reference periods) and the first idle frame (90 cycles after the reset)
 explain add up to about 2 us. The rest was not traced.
 
-## Not run
+## Coverage, gate-level runs and CI on e0b62e6
 
-Coverage and the gate-level runs were not repeated on these changes.
+`make -f mk/top.mk top-coverage` over the thirteen cases covers 2,473 of
+2,519 lines of `rtl/` (98.2%). The lowest files are `reg_bus.sv` (89.7%)
+and `async_fifo.sv` (90.6%). The four-state run of the synthesized node
+(`gls-xcheck`, Icarus) took 622 s:
+
+```
+x_check: no unknown output in 5000 samples from 20 us to 25 us, 1304 output changes
+```
+
+The smoke test of the synthesized node (`gls-smoke`, Verilator) passed with
+the frames and the latency of the RTL, 843 s with its build:
+
+```
+latency 1141073 ps (136.93 processing cycles), spread 0 ps, tolerance 528 ps
+4 passed, 0 failed, 0 frames missing
+```
+
+The target itself failed on that run, because its pass pattern still
+expected the summary line without the missing-frame count. The pattern in
+`mk/gls.mk` now requires `0 failed, 0 frames missing`, and the same log
+matches it.
+
+`.ci/run` from a fresh clone with an empty HOME passed in 11 min 35 s,
+with the coverage and gate-level runs above sharing the machine.
