@@ -75,7 +75,7 @@ was run on.
 | 90% line coverage | met | 98.2% of `rtl/` lines over 13 cases on e0b62e6 (runs/top-05-frames.md) |
 | gate-level smoke test and four-state run of the node | met | both pass on e0b62e6, 843 s and 622 s (runs/top-05-frames.md, runs/gls-02-node.md) |
 | field upgrade | not started | known issue 9 |
-| CI in about twenty minutes | met | 11 min 35 s from a fresh clone with an empty HOME on e0b62e6, on a shared machine |
+| CI in about twenty minutes | met | 12 min 10 s from a fresh clone with an empty HOME on 35ec2cb, 11 min 35 s on e0b62e6, on a shared machine |
 
 ## Known issues
 
