@@ -125,25 +125,27 @@ module col_slice
     end
 
     // partial record and core word. The center counts in the key with its
-    // tie bit clear, which never beats it, and the center of a second row
-    // (role 5) adds nothing, because the tail keeps the first row's.
-    logic [8:0]  em2, had2, center_em2;
+    // tie bit clear, which never beats it. Its EM reaches the tail in the core
+    // word with the center bit, which keeps a masked register out of the
+    // slice. The center of a second row (role 5) is no core cell, so it adds
+    // nothing, and the tail keeps the first row's.
+    logic [8:0]  em2, had2;
     logic [10:0] ring2;
-    logic        tie2, core2, tail2;
+    logic        tie2, core2, center2, tail2;
 
     always_ff @(posedge clk_proc) begin
-      em2        <= em1;
-      had2       <= had1;
-      center_em2 <= center1 ? em1 : 9'd0;
-      tie2       <= tie1;
-      core2      <= core1;
-      ring2      <= second_sum[l];
-      tail2      <= tail1;
+      em2     <= em1;
+      had2    <= had1;
+      center2 <= center1;
+      tie2    <= tie1;
+      core2   <= core1;
+      ring2   <= second_sum[l];
+      tail2   <= tail1;
     end
 
-    assign record[l] = '{key: {em2, tie2}, center_em: center_em2, core_em: 13'(em2),
+    assign record[l] = '{key: {em2, tie2}, center_em: '0, core_em: 13'(em2),
                          core_had: 13'(had2), ring: 14'(ring2)};
-    assign core_word[l] = {tail2, core2, em2};
+    assign core_word[l] = {tail2, center2, core2, em2};
   end
 
 endmodule

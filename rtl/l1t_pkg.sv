@@ -39,7 +39,7 @@ package l1t_pkg;
   localparam int SLOT_FIELD_BITS  = 9;
   localparam int COLUMN_WORD_BITS = 108;
   localparam int TAIL_FIELD_BITS  = 20;
-  localparam int CORE_WORD_BITS   = 11;
+  localparam int CORE_WORD_BITS   = 12;
 
   // partial record of one lane and row, the same at every level of the
   // reduction network

@@ -43,7 +43,7 @@ module lane_tail
 
   always_comb
     for (int c = 0; c < COLUMNS; c++) begin
-      tail[c] = words[c][10];
+      tail[c] = words[c][11];
       core[c] = words[c][9];
     end
 

@@ -40,6 +40,18 @@ module reduce_net
 
   assign words = word_stage[STAGES-1];
 
+  // center EM, from the one core word of a row with its center bit set,
+  // registered with the whole record
+  logic [LANES-1:0][8:0] center_now;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      center_now[l] = '0;
+      for (int c = 0; c < COLUMNS; c++)
+        if (word_stage[STAGES-2][l][c][10])
+          center_now[l] |= word_stage[STAGES-2][l][c][8:0];
+    end
+
   // a column's sums fit 9, 9 and 11 bits, and every level widens them by
   // what it adds
   lane_record_t [EBR_ROWS-1:0][LANES-1:0] pair_left, pair_right, single;
@@ -47,7 +59,10 @@ module reduce_net
 
   for (genvar k = 0; k < EBR_ROWS; k++) begin : ebr_row
     for (genvar l = 0; l < LANES; l++) begin : lane
+      // the records' center fields are zero below the last level
+      /* verilator lint_off UNUSEDSIGNAL */
       lane_record_t first, second, third, fourth, fifth;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       assign first  = record[ROW_COLUMNS * k][l];
       assign second = record[ROW_COLUMNS * k + 1][l];
@@ -73,18 +88,15 @@ module reduce_net
         .left(pair_a), .right(pair_b), .sum(pair_sum)
       );
 
-      // The center EM of the first four columns is gathered in the left
-      // pair, since one LUT4 takes four of them.
       always_ff @(posedge clk_proc) begin
         pair_left[k][l]  <= '{key: pair_sum[10] ? first.key : second.key,
-                              center_em: first.center_em | second.center_em
-                                         | third.center_em | fourth.center_em,
+                              center_em: '0,
                               core_em: 13'(pair_sum[31:22]), core_had: 13'(pair_sum[51:42]),
                               ring: 14'(pair_sum[73:62])};
         pair_right[k][l] <= '{key: pair_sum[21] ? third.key : fourth.key, center_em: '0,
                               core_em: 13'(pair_sum[41:32]), core_had: 13'(pair_sum[61:52]),
                               ring: 14'(pair_sum[85:74])};
-        single[k][l]     <= '{key: fifth.key, center_em: fifth.center_em,
+        single[k][l]     <= '{key: fifth.key, center_em: '0,
                               core_em: 13'(fifth.core_em[8:0]), core_had: 13'(fifth.core_had[8:0]),
                               ring: 14'(fifth.ring[10:0])};
       end
@@ -94,7 +106,9 @@ module reduce_net
       // The timing analysis follows the carry across stop bits, so a sum's
       // path runs from its place in the first chain to the top of the
       // second. With no compare in the first chain, that is about one chain.
+      /* verilator lint_off UNUSEDSIGNAL */
       lane_record_t left, right, last;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [34:0]  join_a, join_b, join_sum;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [71:0]  row_a, row_b, row_sum;
@@ -137,7 +151,7 @@ module reduce_net
 
       always_ff @(posedge clk_proc)
         row_record[k][l] <= '{key: left_first ? left.key : right_over_last ? right.key : last.key,
-                              center_em: left.center_em | right.center_em | last.center_em,
+                              center_em: '0,
                               core_em: 13'(row_sum[44:33]), core_had: 13'(row_sum[56:45]),
                               ring: row_sum[70:57]};
     end
@@ -148,14 +162,12 @@ module reduce_net
   // place (runs/pnr-05-columns.md).
   assign row_far = row_record;
 
-  // EBR rows 0 and 1, 2 and 3, then all four. The center EM of the four
-  // rows is gathered in the first half, and the second half's is zero.
+  // EBR rows 0 and 1, 2 and 3, then all four
   lane_record_t [1:0][LANES-1:0] half;
   lane_record_t [LANES-1:0]      whole, lane_far;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     for (genvar h = 0; h < 2; h++) begin : half_chain
-      logic [8:0]   center_em;
       /* verilator lint_off UNUSEDSIGNAL */
       lane_record_t left, right;
       logic [51:0]  half_a, half_b, half_sum;
@@ -173,16 +185,13 @@ module reduce_net
         .left(half_a), .right(half_b), .sum(half_sum)
       );
 
-      assign center_em = h == 0 ? row_far[0][l].center_em | row_far[1][l].center_em
-                                  | row_far[2][l].center_em | row_far[3][l].center_em : 9'd0;
-
       always_ff @(posedge clk_proc)
-        half[h][l] <= '{key: half_sum[10] ? left.key : right.key, center_em: center_em,
+        half[h][l] <= '{key: half_sum[10] ? left.key : right.key, center_em: '0,
                         core_em: half_sum[23:11], core_had: half_sum[36:24], ring: half_sum[50:37]};
     end
 
-    lane_record_t left, right;
     /* verilator lint_off UNUSEDSIGNAL */
+    lane_record_t left, right;
     logic [53:0]  whole_a, whole_b, whole_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -197,7 +206,7 @@ module reduce_net
     );
 
     always_ff @(posedge clk_proc)
-      whole[l] <= '{key: whole_sum[10] ? left.key : right.key, center_em: left.center_em | right.center_em,
+      whole[l] <= '{key: whole_sum[10] ? left.key : right.key, center_em: center_now[l],
                     core_em: whole_sum[23:11], core_had: whole_sum[37:25], ring: whole_sum[52:39]};
   end
 

@@ -484,10 +484,6 @@ reset nets.
      - 10
      - 2 EM + 1 for role 2, 2 EM for roles 1 and 3, 0 otherwise
      - maximum
-   * - ``center_em``
-     - 9
-     - EM for role 1, 0 otherwise
-     - OR (one column only)
    * - ``core_em``
      - 13
      - EM for roles 1, 2 and 3, 0 otherwise
@@ -501,9 +497,12 @@ reset nets.
      - the A ring sum plus the B sum
      - sum
 
-The core word of (lane, column) is 11 bits: the tail bit in [10], the core
-flag in [9] (roles 1, 2 and 3) and the EM in [8:0], with [9:0] zero when the A
-slot holds no core cell.
+The core word of (lane, column) is 12 bits: the tail bit in [11], the center
+flag in [10] (role 1), the core flag in [9] (roles 1, 2 and 3) and the EM in
+[8:0], with [10:0] zero when the A slot holds no core cell. The center EM is
+not a field of the partial record. It reaches the reduced record from the
+core word with the center flag, in the last level of the reduction network,
+so that no column register needs the role as a reset.
 
 A center is a local maximum when 2 EM + 1 of the center is greater than the
 largest key of its evaluation (both rows of a split evaluation), which is the
@@ -521,6 +520,8 @@ A registered reduction network combines the 20 partial records of a lane,
 first across the five columns of each EBR row (columns 5k to 5k + 4 sit in
 EBR row k), then across the four rows, into one reduced record per lane and
 row, with the combination of the table above. Every level ends in a register.
+The last level also takes the center EM of the row, the EM of the one core
+word whose center flag is set (zero when none is).
 Beside the record, the 20 core words of the lane travel to the lane tail
 through pipeline registers only, without any logic, and arrive together with
 the reduced record. Only the reduced records with their core words (about 280

@@ -82,7 +82,7 @@ Unit boundaries
        to R + 171
    * - column slices
      - reduction network
-     - one partial record (``lane_record_t``) and one 11-bit core word for
+     - one partial record (``lane_record_t``) and one 12-bit core word for
        each lane and column
    * - reduction network
      - lane tail l
