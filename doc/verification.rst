@@ -268,7 +268,8 @@ Writing cases
 
 ``python -m l1trig.cases --out tests/cases [name ...]`` writes the directed
 cases from the model, with ``PYTHONPATH=python`` until the package is
-installed. Each case builds the generated map, a cabling and its schedule,
+installed. Each case builds the generated map (``dense_map`` the
+densest-list map), a cabling and its schedule,
 random thresholds and gains with three dead channels, SEED 8 and working
 points EMF (10, 9) and (10, 8), ISO (10, 2) and (10, 4). The configuration
 holds the threshold and gain table, the bank map, geometry and program of set
@@ -303,6 +304,10 @@ limit.
    * - ``compact_patch``
      - 120
      - as ``full_rate`` on the compact-patch cabling, the worst bank case
+   * - ``dense_map``
+     - 120
+     - as ``full_rate`` on the densest-list map (8 neighbors and 12 ring
+       cells for every cell), the map's worst bank case
    * - ``lane_maxima``
      - 3
      - an empty event, then five maxima (400 down to 200) on lane 3's
@@ -616,8 +621,8 @@ Make targets
    * - ``top-run-list TOP_LIST="a b"``
      - run a list of cases, default ``smoke lane_maxima overflow latency_skew``
    * - ``top-full``
-     - run ``full_rate``, ``compact_patch``, ``reload`` and the cases of
-       ``top-resets`` (release runs)
+     - run ``full_rate``, ``compact_patch``, ``dense_map``, ``reload`` and
+       the cases of ``top-resets`` (release runs)
    * - ``top-resets``
      - run ``clock_loss``, ``clock_loss_long`` and ``reset_sys``
    * - ``top-ethernet``

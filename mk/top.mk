@@ -8,7 +8,7 @@ TOP_YOSYS      ?= yosys
 
 TOP_CASE       ?= smoke
 TOP_LIST       ?= smoke lane_maxima overflow latency_skew
-TOP_FULL_LIST  ?= full_rate compact_patch reload clock_loss clock_loss_long reset_sys
+TOP_FULL_LIST  ?= full_rate compact_patch dense_map reload clock_loss clock_loss_long reset_sys
 TOP_RESET_LIST ?= clock_loss clock_loss_long reset_sys
 TOP_ETH_LIST   ?= udp_registers udp_readout udp_reset
 TOP_ALL_LIST   ?= $(TOP_LIST) $(TOP_FULL_LIST) $(TOP_ETH_LIST)

@@ -225,9 +225,19 @@ class Setup:
         return writes
 
 
+MAPS: dict[str, Callable[[int], geometry.CellMap]] = {
+    "generated": geometry.generate_map,
+    "dense": geometry.dense_map,
+}
+
+
 @functools.cache
-def make_setup(cabling: str = "default", map_seed: int = 1, calibration_seed: int = 5) -> Setup:
-    cmap = geometry.generate_map(map_seed)
+def make_setup(cabling: str = "default", map_seed: int = 1, calibration_seed: int = 5,
+               cell_map: str = "generated") -> Setup:
+    """cell_map is "generated" or "dense" (every cell with the longest lists), as in l1trig.cli."""
+    if cell_map not in MAPS:
+        raise ValueError(f"map {cell_map!r} is not one of {', '.join(MAPS)}")
+    cmap = MAPS[cell_map](map_seed)
     if cabling == "compact":
         wiring = geometry.compact_patch_cabling(cmap)
     else:
@@ -292,6 +302,15 @@ def case_full_rate() -> Case:
 def case_compact_patch() -> Case:
     setup = make_setup(cabling="compact")
     return model_case(setup, loaded_events(setup, 23, 120), random.Random(23))
+
+
+def case_dense_map() -> Case:
+    """As full_rate on the densest-list map, every cell with 8 neighbors and 12 ring cells."""
+    setup = make_setup(cell_map="dense")
+    if any(len(n) != geometry.MAX_NEIGHBORS or len(r) != geometry.MAX_RING
+           for n, r in zip(setup.cmap.neighbors, setup.cmap.ring)):
+        raise RuntimeError("a cell of the densest-list map has shorter lists")
+    return model_case(setup, loaded_events(setup, 34, 120), random.Random(34))
 
 
 def case_lane_maxima() -> Case:
@@ -851,6 +870,7 @@ CASES: dict[str, Callable[[], Case]] = {
     "smoke": case_smoke,
     "full_rate": case_full_rate,
     "compact_patch": case_compact_patch,
+    "dense_map": case_dense_map,
     "lane_maxima": case_lane_maxima,
     "overflow": case_overflow,
     "latency_skew": case_latency_skew,
