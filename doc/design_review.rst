@@ -332,7 +332,7 @@ were recomputed and found sound. Two faults were shown.
        for two events, about 3,200 distributed RAMs, and the columns had to
        hold about 34,600 bits until the tail's decision came back.
      - high
-     - the columns keep nothing; the 11-bit core word of each column and lane
+     - the columns keep nothing; the core word of each column and lane
        travels to the tail through pipeline registers beside the reduced
        record, and the tails keep the candidate memories of the first
        arrangement, whose slots the candidate table hands out and frees
@@ -354,3 +354,46 @@ were recomputed and found sound. Two faults were shown.
      - synthesis of the whole node with each unit's measured row beside its
        derived row, the logic-cell use of the full-device runs, and an
        estimate of each unit's growth under the upgrade (Budgets chapter)
+
+Review of the center EM move and the program output registers
+-------------------------------------------------------------
+
+Two changes of the column evaluation were reviewed against the requirements
+and the plan alone: the center EM leaves the partial record and reaches the
+reduced record from the core words, which gain a center flag, and the column
+programs are read through the output registers of their blocks instead of a
+second fabric register. The center EM of the named unit cases, the alignment
+of the core words with the record levels, the widths at maximum energy, the
+latency of both changes, the program switch and the effect of a processing
+reset on the block output register were worked through and found sound. Two
+faults of the wording were shown. Both rules now stand in the Gather chapter,
+section Column evaluation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 36
+     - A rule that the core word is zero except for core roles also clears
+       its tail bit. A lane row whose center has eight neighbors holds core
+       cells in nine columns, so eleven of the twenty tail-field bits would
+       read zero whatever the program holds.
+     - medium
+     - bits [10:0] are zero unless the A slot holds a core cell, and bit [11]
+       carries the column's tail bit in every row
+     - ``tb_columns`` and the top-level cases, whose frames carry each
+       candidate's cell index from the tail bits of all 20 columns
+   * - 37
+     - With the center field gone, the second row of a split evaluation
+       carries center EM 0. A tail that tested each row against its own
+       center would lose a real maximum (center 200 read again in the
+       second row beside a neighbor key of 300: 1 > 300 fails).
+     - medium
+     - the tail tests both rows of a split evaluation against the center EM
+       of the first row, which it keeps
+     - ``tb_columns`` case ``split_center``; top-level cases

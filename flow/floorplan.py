@@ -9,6 +9,7 @@
 # middle of the EBR rows, four a row in the middle of the die, because each
 # tail takes words from all 20 columns. The RAMs and multipliers of the other
 # units take the sites left over.
+import os
 import re
 
 COLUMNS = 20
@@ -94,6 +95,40 @@ def plan(ctx):
             ctx.cells[name].setAttr("BEL", bel)
             placed += 1
     print("floorplan: fixed %d blocks of %d columns and %d tails" % (placed, len(rams), len(tails)))
+
+    if os.environ.get("FLOORPLAN_REGIONS"):
+        bound_slices(ctx, ebr_rows)
+
+
+def slice_of(name):
+    m = re.match(r"clustering\.g_column\[(\d+)\]\.u_slice\.", name)
+    return int(m.group(1)) if m else None
+
+
+def bound_slices(ctx, ebr_rows):
+    """Keep each column slice in its fifth of its EBR row's band, so that
+    legalisation cannot move its logic away from its RAMs. The bands split
+    the die halfway between EBR rows."""
+    rows = sorted(ebr_rows)
+    height = 0
+    for bel in ctx.getBels():
+        height = max(height, ctx.getBelLocation(bel).y)
+    width = max(x for sites in ebr_rows.values() for x, _ in sites)
+    bounds = [0] + [(a + b) // 2 for a, b in zip(rows, rows[1:])] + [height]
+    bound = 0
+    for column in range(COLUMNS):
+        k, place = divmod(column, COLUMNS_PER_ROW)
+        x0 = width * place // COLUMNS_PER_ROW
+        x1 = width * (place + 1) // COLUMNS_PER_ROW
+        y0 = bounds[k] + (1 if k else 0)
+        y1 = bounds[k + 1]
+        region = "slice%d" % column
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        for name, cell in ctx.cells:
+            if slice_of(name) == column:
+                ctx.constrainCellToRegion(name, region)
+                bound += 1
+    print("floorplan: bound %d cells of %d slices to their columns" % (bound, COLUMNS))
 
 
 # nextpnr runs the script with the design in the global ctx

@@ -4,16 +4,21 @@ SEEDS      ?= 1 2 3 4
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 TOP_RTL    := $(shell cat rtl/files.f)
 PLACER     ?= static
-PNR_FLAGS  := --85k --speed 8 --package CABGA554 --lpf constraints/node.lpf --placer $(PLACER)
+PNR_FLAGS  := --85k --speed 8 --package CABGA554 --lpf constraints/node.lpf --placer $(PLACER) --threads 2
 # router2 finishes the full device; a diagnostic run may add --timing-allow-fail
 # to keep the routed result of a failing clock, never a release
 ROUTE_FLAGS ?= --router router2
+# A route that has not converged after this time is stopped and fails, since
+# router2 has no iteration limit of its own. Every full-device route so far
+# had its fewest overused wires by the fourth iteration, about an hour in
+# (runs/pnr-06-cuts.md).
+ROUTE_TIME ?= 90m
 # the floorplan fixes the store and program RAMs by read column and the tail
 # multipliers in the DSP rows; FLOORPLAN= (empty) leaves every block free
 FLOORPLAN  ?= 1
 PLACE_FLAGS := $(if $(FLOORPLAN),--pre-place flow/floorplan.py)
 
-.PHONY: synth cdc route-seed pnr pnr-seeds pack picture pack-check sta first-route units
+.PHONY: synth cdc route-seed pnr pnr-seeds release-pnr pack picture pack-check sta first-route units
 
 # whole design; a stage runs again only when the content of its inputs changes
 # sums of several terms are kept as trees of two-input adders on the carry
@@ -38,10 +43,14 @@ route-seed: synth
 	mkdir -p $(FLOW_BUILD)/seed$(SEED)
 	python3 flow/cached.py $(FLOW_BUILD)/seed$(SEED)/route.stamp $(FLOW_BUILD)/node_top.json constraints/node.lpf \
 	  $(if $(FLOORPLAN),flow/floorplan.py) -- \
-	  nextpnr-ecp5 $(PNR_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) --seed $(SEED) --json $(FLOW_BUILD)/node_top.json \
+	  timeout $(ROUTE_TIME) nextpnr-ecp5 $(PNR_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) --seed $(SEED) \
+	    --json $(FLOW_BUILD)/node_top.json --router2-heatmap $(FLOW_BUILD)/seed$(SEED)/heat \
 	    --report $(FLOW_BUILD)/seed$(SEED)/timing.json --write $(FLOW_BUILD)/seed$(SEED)/routed.json \
 	    --textcfg $(FLOW_BUILD)/seed$(SEED)/node_top.config --sdf $(FLOW_BUILD)/seed$(SEED)/routed.sdf \
-	    -l $(FLOW_BUILD)/seed$(SEED)/pnr.log -q
+	    -l $(FLOW_BUILD)/seed$(SEED)/pnr.log -q \
+	  || { status=$$?; grep -h "iter=[0-9]* wires" $(FLOW_BUILD)/seed$(SEED)/pnr.log | tail -n 3; \
+	       if [ $$status -eq 124 ]; then echo "route-seed: seed $(SEED) not routed within $(ROUTE_TIME)"; fi; \
+	       exit 1; }
 
 pnr: route-seed
 	python3 flow/check_timing.py $(FLOW_BUILD)/seed$(SEED)/timing.json $(FLOW_BUILD)/seed$(SEED)/pnr.log \
@@ -59,6 +68,10 @@ pnr-seeds: synth
 	    --routed $(FLOW_BUILD)/seed$$seed/routed.json --sdf $(FLOW_BUILD)/seed$$seed/routed.sdf \
 	    --list $(FLOW_BUILD)/seed$$seed/crossings.txt || status=1; \
 	done; exit $$status
+
+# the bitstream and picture of the committed seed, once all four seeds pass
+release-pnr: pnr-seeds
+	$(MAKE) --no-print-directory pack picture
 
 # every failing endpoint of one seed, grouped by register
 sta: route-seed

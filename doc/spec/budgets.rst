@@ -97,7 +97,7 @@ mechanism with these costs per bit in LUT4: a 2:1 multiplexer 1, a 4:1
 multiplexer 2 (two LUT4 and a PFUMX), a 5:1 multiplexer 3, an adder or
 comparator 1 (carry chain), and a distributed RAM of 16 x 4 counts as four
 LUT4. The measured rows are LUT4 plus two per CCU2C plus four per distributed
-RAM in the whole node's synthesis of a0f6760, split by instance path with
+RAM in the whole node's synthesis of 5831fe6, split by instance path with
 ``make units`` (``flow/unit_cells.py``). Registers, block RAMs and
 multipliers are counted separately. The ship image is budgeted at about
 57,000 LUT4-equivalents, so that the field upgrade leaves the node near 75%
@@ -114,78 +114,80 @@ of the device's logic cells.
    * - link receivers (32) and output serializers
      - 7,000
      - 6,400
-     - 7,515
+     - 7,537
      - 6,159
    * - threshold and gain (8), write crossbar
      - 3,200
      - 2,500
-     - 3,501
+     - 3,509
      - 3,366
    * - cell store, column programs (20), table-write network
      - 14,400
      - 1,500
-     - 1,389
-     - 8,287
+     - 1,337
+     - 6,271
    * - column slices (20)
      - 11,200
      - 26,800 for the three rows
-     - 16,980
-     - 12,512
+     - 16,820
+     - 11,232
    * - reduction network
      -
      -
-     - 9,001
-     - 13,880
+     - 9,308
+     - 13,424
    * - lane tails (8)
      -
      -
-     - 9,175
-     - 7,519
+     - 8,846
+     - 7,517
    * - table, rank, position, framing
      - 5,500
      - 7,600
-     - 7,419
-     - 5,254
+     - 7,857
+     - 5,256
    * - readout buffer, event builder
      - 2,500
      - 2,500
-     - 3,294
+     - 3,096
      - 1,913
    * - Ethernet, UDP, register bus and control
      - 3,500
      - 3,500
-     - 3,641
+     - 3,794
      - 2,530
    * - clocking, bunch counter, link monitor
      - 1,200
      - 1,200
-     - 199
+     - 200
      - 103
    * - glue logic of the node, gather and cluster
      -
      -
-     - 396
+     - 381
      - 253
    * - total
      - 48,500
      - 52,000
-     - 62,510
-     - 61,776
+     - 62,685
+     - 58,024
 
-The node misses its budget of 57,000 by 5,510 (known issue 3 of the
+The node misses its budget of 57,000 by 5,685 (known issue 3 of the
 README). The netlist of cdcc66e measured 60,010, with 63,912 flip-flops.
 Clearing the slots of the column slices in their choice LUTs instead of the
 register resets (a0f6760) added about 3,300 LUT4 for the ring cells' choice
 among the RAMs' port-A sums, and removed 2,100 flip-flops and 480 reset nets,
-which made the node legal to place (runs/pnr-05-columns.md). The column
-evaluation measures 35,156 against 26,800 derived, mostly because of the
-carry chains' end cells and the 816 distributed RAMs of the candidate
-memories. nextpnr packs the node into 67,444 of the device's 83,640 logic
-cells (80%) and 61,776 flip-flops (73%).
+which made the node legal to place (runs/pnr-05-columns.md). Carrying the
+center EM in the core words and reading the programs through the blocks'
+output registers (5831fe6) removed another 3,752 flip-flops at the same
+logic. The column evaluation measures 34,974 against 26,800 derived, mostly
+because of the carry chains' end cells and the 816 distributed RAMs of the
+candidate memories. nextpnr packs the node into 67,619 of the device's 83,640
+logic cells (80%) and 58,024 flip-flops (69%).
 
 The customer's row for the store and its crossbar counts the read crossbar,
 which this design builds into the column slices as their slot choice, so the
-two rows are compared together: 25,600 against 36,545 measured.
+two rows are compared together: 25,600 against 36,311 measured.
 
 Growth under the field upgrade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,8 +232,8 @@ The estimate below is derived before the upgrade starts, with the costs above.
      - about 910
      - 24
 
-With that growth the node would measure about 63,400 LUT4-equivalents and
-pack into about 68,400 logic cells (82%), above the 75% that the budget
+With that growth the node would measure about 63,600 LUT4-equivalents and
+pack into about 68,600 logic cells (82%), above the 75% that the budget
 aims at.
 
 Table, rank, position and framing
