@@ -31,5 +31,5 @@ pytest:
 	$(PYTHON) -m pytest -q -m "not slow" tests
 
 # full-size runs, outside continuous integration
-release: cdc release-pnr top-all header-check top-coverage top-netlist gls gls-equiv-node model \
+release: cdc release-pnr top-all header-check top-coverage top-netlist gls gls-node model \
   cluster-ooc ctrl-ooc gather-ooc readout-ooc eth-ooc io-ooc io-pnr studies

@@ -18,7 +18,7 @@ GLS_SIM_NETLIST ?= $(GLS_BUILD)/$(GLS_TOP)_lean.v
 # cells_sim.v declares DP16KD as an empty box, so its two behavioural parts are read alone
 GLS_LIBRARY := $(GLS_DATA)/ecp5/common_sim.vh $(GLS_DATA)/ecp5/ccu2c_sim.vh
 
-.PHONY: gls gls-netlist gls-lean gls-xcheck gls-smoke gls-ebr gls-selftest gls-equiv gls-equiv-selftest gls-equiv-node gls-equiv-ctrl
+.PHONY: gls gls-netlist gls-lean gls-xcheck gls-smoke gls-ebr gls-selftest gls-equiv gls-equiv-selftest gls-node gls-equiv-node gls-equiv-ctrl
 
 gls:
 	$(MAKE) --no-print-directory gls-ebr
@@ -158,6 +158,12 @@ gls-equiv:
 	grep -q '^Networks are equivalent\.' $(GLS_EQUIV)_abc.log
 
 # the node for the release, the control unit for continuous integration
+
+gls-node:
+	$(MAKE) --no-print-directory gls-netlist GLS_TOP=node_top
+	$(MAKE) --no-print-directory gls-xcheck GLS_TOP=node_top
+	$(MAKE) --no-print-directory gls-smoke GLS_TOP=node_top
+	$(MAKE) --no-print-directory gls-equiv GLS_TOP=node_top
 
 gls-equiv-node:
 	$(MAKE) --no-print-directory gls-netlist GLS_TOP=node_top
