@@ -50,11 +50,14 @@ make units            # the whole node's synthesis by unit, in LUT4-equivalents
 
 `make release` rebuilds every result in `runs/` from the committed files: the
 clock crossing check of the netlist (`make cdc`), place and route on four
-seeds side by side with the crossing bounds of each, the pack step, the
-placement picture, all thirteen top-level cases, coverage, the gate-level
-runs and the equivalence proof of the node's gate-level copy, the Murphi
-models, every unit out of context, the input and output
-shell, and the scheduler and efficiency studies. Results of a stage are reused
+seeds side by side with the crossing bounds of each (a seed whose route has
+not finished after `ROUTE_TIME`, 90 minutes, fails), the pack step and the
+placement picture once every seed has passed, all fourteen top-level cases,
+coverage, the gate-level smoke test, four-state run and equivalence proof of
+the node's netlist (`make gls-node`), the Murphi models, every unit out of
+context, the input and output shell, and the scheduler and efficiency
+studies. `make -k release` runs every part that does not depend on a failed
+one. Results of a stage are reused
 only while the content of its inputs is unchanged.
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5 (`--placer static`),
@@ -69,22 +72,22 @@ kept in the older run records.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 13 top-level cases, 343 events, every frame equal, on a0f6760 (runs/top-06-columns.md); the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
-| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, spread below 0.4 ns within a case, the same before and after a clock loss, on cdcc66e and a0f6760 (runs/top-06-columns.md) |
-| no event lost on the compact-patch cabling | met in simulation | 120 of 120 on a0f6760 (runs/top-06-columns.md) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 14 top-level cases, 463 events, every frame equal, on 5831fe6 and 85bbd43 (runs/top-07-cuts.md); the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
+| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, spread below 0.4 ns within a case, the same before and after a clock loss, on 5831fe6 (runs/top-07-cuts.md) |
+| no event lost on the map's worst bank cases | met in simulation | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 5831fe6 and 85bbd43 (runs/top-07-cuts.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
-| live table switch without mixing configurations | met in simulation | reload case, 12 of 12 on a0f6760 (runs/top-06-columns.md) |
-| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | clock_loss, clock_loss_long and reset_sys pass on a0f6760 with the same empty slots as before (runs/top-06-columns.md, runs/top-05-frames.md) |
+| live table switch without mixing configurations | met in simulation | reload case, 12 of 12 on 5831fe6 (runs/top-07-cuts.md) |
+| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | clock_loss, clock_loss_long and reset_sys pass on 5831fe6 with the same empty slots as before (runs/top-07-cuts.md, runs/top-05-frames.md) |
 | every port has its pin and I/O standard | met | 93 pins checked against the package database (flow/pinplan.py) |
 | every clock crossing listed, synchronized and bounded | listed and synchronized; routed bounds not checked (known issue 1) | 1,776 crossings of the netlist in 36 rows of constraints/crossings.csv, every one matched and structurally checked, on cdcc66e and a0f6760 (runs/cdc-01-netlist.md) |
 | timing budget of every external interface | written, some margins unknown (known issue 18) | doc/spec/io_budgets.rst |
 | protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
-| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on a0f6760 (runs/top-06-columns.md) |
-| every clock met on the full device, hold too, four seeds | not met (known issue 1) | placed on three of four seeds at 80% of the logic cells and 73% of the flip-flops; the first router2 iteration overuses 137,186 wires and takes 76.7% and 66.5% of the horizontal and vertical wires, no better than the first arrangement, and full routes on three seeds stall near 100,000; estimate clk_proc 55.7 MHz, on a0f6760 (runs/pnr-05-columns.md) |
+| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 5831fe6 (runs/top-07-cuts.md) |
+| every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | at 80% of the logic cells and 69% of the flip-flops, router2's overuse is lowest at the fourth iteration (85,542 wires on seed 1) with 86% and 77% of the horizontal and vertical wires in use, and then rises; estimate clk_proc 52.1 to 54.3 MHz, on 5831fe6 (runs/pnr-06-cuts.md) |
 | 90% line coverage | met | 98.3% of `rtl/` lines (2,528 of 2,573) over the 13 cases on a0f6760 (runs/top-06-columns.md) |
 | gate-level smoke test and four-state run of the node | met | the smoke case passes bit-exact at 139.93 cycles and the four-state run shows no unknown output after reset, on the synthesized netlist of a0f6760 (runs/gls-02-node.md) |
 | field upgrade | not started | known issue 8 |
-| CI in about twenty minutes | met, near the limit | 21 min 8 s from a fresh clone with an empty HOME on 94d27eb (later commits change documents and the equivalence recipe, whose CI target `gls-equiv-ctrl` passed alone afterwards), with three place-and-route jobs beside it on the same machine; 12 min 10 s on 35ec2cb before the column evaluation's tests |
+| CI in about twenty minutes | met | 12 min 35 s from a fresh clone with an empty HOME on c44dbc2, beside one place-and-route job on the same machine; 21 min 8 s on 94d27eb beside three |
 
 ## Known issues
 
@@ -92,35 +95,39 @@ Each item is open, with its reason. Items found by a review, a probe or a
 test are listed as well as targets not met.
 
 1. Timing closure on the full device is not shown: no node route has
-   finished. The first arrangement placed at 78% of the logic cells but never
-   routed, because every RAM word reached all eight lanes and the first
-   router2 iteration took 65 to 75% of the device's wires on every placement
-   (runs/pnr-03-route.md, runs/pnr-04-floorplan.md). The column evaluation
-   replaces that crossbar with point-to-point buses. Its first netlists did
-   not place: at 85% and then 77% of the logic cells with 83% and 76% of the
-   flip-flops, HeAP found no site for flip-flops of the slices' many reset
-   masks and the static placer's legaliser did not finish. With the slots
-   cleared in the choice LUTs (a0f6760, 80% of the logic cells, 73% of the
-   flip-flops) the static placer legalises. The first router2 iteration on seed 1 overused 137,186 wires and took
-   76.7% and 66.5% of the horizontal and vertical wires, no less than the
-   first arrangement, because strict legalisation moved the slices' logic
-   away from their RAMs (placed wirelength up by half) at this utilisation
-   (runs/pnr-05-columns.md). The placer's estimate of clk_proc is 55.7 MHz.
-   Full routes on seeds 1, 3 and 4 stalled near 100,000 overused wires and
-   were stopped after four or five iterations; seed 2 did not legalise. The flip-flops
-   (61,776 against 49,832 in the first arrangement) and logic cells must
-   come down so that each slice fits beside its RAMs.
-   No routed timing, hold or crossing bound of the whole node exists yet.
+   finished, after three attempts on each arrangement. The first arrangement
+   placed at 78% of the logic cells but never routed, because every RAM word
+   reached all eight lanes and the first router2 iteration took 65 to 75% of
+   the device's wires on every placement (runs/pnr-03-route.md,
+   runs/pnr-04-floorplan.md). The column evaluation replaced that crossbar
+   with point-to-point buses. Its first attempt (a0f6760, 80% of the logic
+   cells, 73% of the flip-flops) placed once the slots were cleared in the
+   choice LUTs, and its routes stalled near 97,000 overused wires
+   (runs/pnr-05-columns.md). The second (5831fe6) removed 3,752 flip-flops
+   and the slices' last reset masks: the overuse fell by a tenth, to 85,542
+   at the fourth iteration, and rose again. The third bound each slice to its
+   column's share of its EBR row, which kept the analytic placement's
+   wirelength at 795,000 but left the strict legaliser unfinished; HeAP and
+   a route without timing weights did no better (runs/pnr-06-cuts.md). By the
+   fourth iteration 86% of the horizontal and 77% of the vertical wires are
+   in use, spread evenly over the die. The slices with their port words,
+   slot bits and programs take 28% of the placed nets' horizontal extent and
+   the column records 15%, and no group beyond them more than 6%, so the
+   quarter of the wire demand that the router needs cannot come from one
+   unit or from the placement. The placer's estimate of clk_proc is 52 to 54
+   MHz. No routed timing, hold or crossing bound of the whole node exists,
+   and no bitstream of the node has been packed.
 2. Hold: nextpnr reports hold and minimum-delay violations, and the flow
    fails on any; only the I/O shell run has been checked (no violation).
-3. The ship image misses its budget of about 57,000 LUT4-equivalents: a0f6760
-   measures 62,510 (a carry cell counted as two, a distributed RAM as four),
-   60,010 before the slots' reset masks moved into LUTs (cdcc66e). Three
+3. The ship image misses its budget of about 57,000 LUT4-equivalents: 5831fe6
+   measures 62,685 (a carry cell counted as two, a distributed RAM as four),
+   a0f6760 62,510, and 60,010 before the slots' reset masks moved into LUTs
+   (cdcc66e). Three
    attempts cut it: the candidate table, rank and position from 11,355 to
    9,264 (runs/ooc-rank-position.md), shared carry chains in the column
    evaluation (4,851 logic cells, runs/ooc-columns.md), and the reduction
    network's two hop registers (5,900 flip-flops). The column evaluation
-   measures 35,156 against 26,800 derived, most of the excess in carry-chain
+   measures 34,974 against 26,800 derived, most of the excess in carry-chain
    end cells and the tails' 816 distributed RAMs (Budgets chapter, section
    Logic). With the upgrade's estimated 910 LUT4 the node would pack into
    about 82% of the logic cells. The customer's 48,500 stays an estimate.
@@ -158,7 +165,10 @@ test are listed as well as targets not met.
 9. The behavior of the ECP5 primitive models (IDDRX2F and ODDRX2F bit order,
    DCSC modes, DP16KD modes) was written from the device documentation as
    understood, not checked against the documentation text, because the
-   search of the documentation did not return those pages. Under Verilator
+   search of the documentation did not return those pages. Among them, the
+   column programs' 36-bit blocks set the output register of both ports
+   (`program_block` in `rtl/col_program.sv`), on the understanding that the
+   wide arrangement reads both halves through port B. Under Verilator
    the `+iddr_window` setting of the IDDRX2F model has no effect, so no
    Verilator run closes the eye around the sampling edge.
 10. The PHY management interface (MDC, MDIO) has no master; the PHY runs from
@@ -230,3 +240,7 @@ test are listed as well as targets not met.
     event, and a serdes reset during an access.
 24. The position unit uses 13 block RAMs against the 12 of the plan's memory
     table; the node's total of 189 stays within the 191 planned.
+25. The column programs and the cell store instantiate their blocks only in
+    synthesis. The RTL simulations run a behavioral memory in their place, so
+    only the gate-level runs (`make gls`, `make gls-node`) exercise the
+    instances, and the planted fault m009 lies in the behavioral branch.
