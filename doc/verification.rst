@@ -641,6 +641,10 @@ Make targets
      - run the four-state check on that netlist
    * - ``top-xcheck-selftest``
      - run the four-state check on the probe module, complete and broken
+   * - ``gls-node``
+     - synthesize ``node_top`` with the flow's script, run the four-state
+       check, the ``smoke`` case and the equivalence proof of the simulated
+       copy on its netlist (release runs)
    * - ``columns-sim``
      - the column evaluation against the model, with the planted frame fault
    * - ``cluster-cells``
@@ -667,4 +671,4 @@ No case exercises the following yet.
 * Which frame is lost when the MAC receive buffer overflows, the TIMEOUT
   status of an access, a DAQ datagram cut short by a system reset, and the
   readout across a system reset.
-* Gate-level runs of the cases on the synthesized netlist.
+* Gate-level runs of any case but ``smoke`` on the synthesized netlist.

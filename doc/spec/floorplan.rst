@@ -5,9 +5,13 @@ The LFE5U-85F has four EBR rows of 52 blocks (tile rows 22, 46, 70 and 82)
 and three DSP rows (tile rows 10, 34 and 58), each across the whole width of
 the die. The floorplan fixes only RAM and multiplier sites and leaves all logic
 to the placer, which then gathers each unit's logic around its fixed blocks.
-The static placer's analytic step does not honor region constraints, so
-regions are not used. The script is ``flow/floorplan.py``, run by nextpnr with
-``--pre-place`` in every full-device run (``FLOORPLAN=`` turns it off).
+The script is ``flow/floorplan.py``, run by nextpnr with ``--pre-place`` in
+every full-device run (``FLOORPLAN=`` turns it off). With
+``FLOORPLAN_REGIONS=1`` it also binds the cells of each column slice to its
+column's fifth of its EBR row's band, the band reaching halfway to the next
+EBR row. The static placer's analytic step does not honor those regions, and
+its strict legaliser did not finish within an hour with them
+(runs/pnr-06-cuts.md), so the flow does not set it.
 
 .. list-table::
    :header-rows: 1
