@@ -404,7 +404,10 @@ Column program word
 ~~~~~~~~~~~~~~~~~~~
 
 Column c (RAMs 4c to 4c + 3) keeps its share of every program row in three
-36-bit memories, 108 bits a row:
+36-bit memories, 108 bits a row. Each is one 512 x 36 block, written 18 bits
+at a time from the system clock and read on the processing clock through the
+block's output register and one fabric register beside the loads, so a row is
+read three cycles after its address.
 
 .. list-table::
    :header-rows: 1
