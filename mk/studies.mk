@@ -4,7 +4,7 @@ STUDY_BUILD ?= build/studies
 
 studies: scheduler-study efficiency-study
 
-# runs/scheduler-study.md
+# runs/scheduler-study.md; organization T must be rejected, as the study found
 scheduler-study:
 	mkdir -p $(STUDY_BUILD)
 	{ for map_seed in 1 2 3; do \
@@ -16,7 +16,10 @@ scheduler-study:
 	    python3 -m l1trig.cli schedule --map generated --cabling default --attempts 1 --seed $$seed && \
 	    python3 -m l1trig.cli schedule --map generated --cabling compact --attempts 1 --seed $$seed || exit 1; \
 	  done; \
-	  python3 -m l1trig.cli schedule --map generated --cabling default --attempts 1 --organization T && \
+	  { python3 -m l1trig.cli schedule --map generated --cabling default --attempts 1 --organization T \
+	      > $(STUDY_BUILD)/organization_t.txt 2>&1; \
+	    grep "need more than two rows of organization T" $(STUDY_BUILD)/organization_t.txt \
+	      || { echo "organization T was not rejected" >&2; exit 1; }; } && \
 	  python3 -m l1trig.cli schedule --map generated --cabling default --attempts 1 --organization G --check && \
 	  python3 -m l1trig.cli schedule --map generated --cabling default --attempts 1 --write-port B --check && \
 	  python3 -m l1trig.cli transition --map generated --cabling compact --new-cabling default && \

@@ -48,7 +48,8 @@ top-sim: $(TOP_BUILD)/node/Vtb_top
 top-cases:
 	PYTHONPATH=python $(TOP_PYTHON) -m l1trig.cases --out $(TOP_CASES)
 
-# runs, one log per case
+# runs, one log per case. The lists build the simulation first, so that a
+# sub-make never builds it beside another target of the same make.
 
 top-run: $(TOP_BUILD)/node/Vtb_top
 	@mkdir -p $(TOP_BUILD)/logs
@@ -79,16 +80,16 @@ top-run-list: $(TOP_BUILD)/node/Vtb_top
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-top-full:
+top-full: $(TOP_BUILD)/node/Vtb_top
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_FULL_LIST)"
 
-top-resets:
+top-resets: $(TOP_BUILD)/node/Vtb_top
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_RESET_LIST)"
 
-top-ethernet:
+top-ethernet: $(TOP_BUILD)/node/Vtb_top
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_ETH_LIST)"
 
-top-all:
+top-all: $(TOP_BUILD)/node/Vtb_top
 	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="$(TOP_ALL_LIST)"
 
 # line coverage of the rtl over a list of cases
