@@ -65,6 +65,11 @@ ecppack, Verilator, Icarus Verilog and Python 3.11 with numpy and pytest.
 
 ## Status
 
+Release 1.0 is commit 2644ea1 (tag `v1.0`). Its release run from a clean
+checkout is runs/release-1.0.md. The release does not meet timing closure:
+the node does not route on the device (known issue 1), so it has no timing,
+hold or routed crossing figure and no bitstream.
+
 Each figure names the run record in `runs/` that holds it and the commit it
 was run on. The node evaluates beside the store (column programs, column
 slices, reduction network, lane tails); figures of the first arrangement are
@@ -72,20 +77,22 @@ kept in the older run records.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 14 top-level cases, 463 events, every frame equal, on 5831fe6 and 85bbd43 (runs/top-07-cuts.md); the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
-| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, spread below 0.4 ns within a case, the same before and after a clock loss, on 5831fe6 (runs/top-07-cuts.md) |
-| no event lost on the map's worst bank cases | met in simulation | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 5831fe6 and 85bbd43 (runs/top-07-cuts.md) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 14 top-level cases, 463 events, every frame equal, on 2644ea1 (runs/release-1.0.md); the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
+| latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, spread below 0.4 ns within a case, the same before and after a clock loss, on 2644ea1 (runs/release-1.0.md) |
+| no event lost on the map's worst bank cases | met in simulation | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 2644ea1 (runs/release-1.0.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
-| live table switch without mixing configurations | met in simulation | reload case, 12 of 12 on 5831fe6 (runs/top-07-cuts.md) |
-| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | clock_loss, clock_loss_long and reset_sys pass on 5831fe6 with the same empty slots as before (runs/top-07-cuts.md, runs/top-05-frames.md) |
+| live table switch without mixing configurations | met in simulation | reload case, 12 of 12 on 2644ea1 (runs/release-1.0.md) |
+| idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move | clock_loss, clock_loss_long and reset_sys pass on 2644ea1 with the same empty slots as before (runs/release-1.0.md, runs/top-05-frames.md) |
 | every port has its pin and I/O standard | met | 93 pins checked against the package database (flow/pinplan.py) |
-| every clock crossing listed, synchronized and bounded | listed and synchronized; routed bounds not checked (known issue 1) | 1,776 crossings of the netlist in 36 rows of constraints/crossings.csv, every one matched and structurally checked, on cdcc66e and a0f6760 (runs/cdc-01-netlist.md) |
+| every clock crossing listed, synchronized and bounded | listed and synchronized; routed bounds not checked (known issue 1) | 1,776 crossings of the netlist in 36 rows of constraints/crossings.csv, every one matched and structurally checked, on 2644ea1 (runs/release-1.0.md, runs/cdc-01-netlist.md) |
 | timing budget of every external interface | written, some margins unknown (known issue 18) | doc/spec/io_budgets.rst |
-| protocols model-checked | met | register protocol and readout ownership pass (runs/model-check.md) |
-| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 5831fe6 (runs/top-07-cuts.md) |
-| every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | at 80% of the logic cells and 69% of the flip-flops, router2's overuse is lowest at the fourth iteration (85,542 wires on seed 1) with 86% and 77% of the horizontal and vertical wires in use, and then rises; estimate clk_proc 52.1 to 54.3 MHz, on 5831fe6 (runs/pnr-06-cuts.md) |
-| 90% line coverage | met | 98.3% of `rtl/` lines (2,528 of 2,573) over the 13 cases on a0f6760 (runs/top-06-columns.md) |
-| gate-level smoke test and four-state run of the node | met | the smoke case passes bit-exact at 139.93 cycles and the four-state run shows no unknown output after reset, on the synthesized netlist of a0f6760 (runs/gls-02-node.md) |
+| protocols model-checked | met | register protocol and readout ownership pass, the planted protocol faults fail, on 2644ea1 (runs/release-1.0.md, runs/model-check.md) |
+| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 2644ea1 (runs/release-1.0.md) |
+| every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | four seeds placed at 80% of the logic cells and 69% of the flip-flops; router2's overuse is lowest at the fourth iteration (83,741 wires on seed 4) with 85% and 76% of the horizontal and vertical wires in use, and then rises; estimate clk_proc 50.1 to 54.3 MHz, on 2644ea1 (runs/release-1.0.md, runs/pnr-06-cuts.md) |
+| 90% line coverage | met | 98.3% of `rtl/` lines (2,532 of 2,577) over the 14 cases on 2644ea1 (runs/release-1.0.md) |
+| gate-level smoke test and four-state run of the node | met on the synthesized netlist, not on a routed one | the smoke case passes bit-exact at 139.93 cycles, the four-state run shows no unknown output after reset, and the simulated copy is proven equivalent to the netlist, on 2644ea1 (runs/release-1.0.md) |
+| bitstream packs | not met (known issue 1) | no seed routed, so ecppack had nothing to pack, on 2644ea1 (runs/release-1.0.md); CI packs the netlist with nextpnr's pack step |
+| every unit out of context a third above its clock (160 MHz) | not met for the rest of the cluster (known issue 17) | 12 of 13 units pass, the candidate table, rank, position and framer reach 159.1 MHz, on 2644ea1 (runs/release-1.0.md) |
 | field upgrade | not started | known issue 8 |
 | CI in about twenty minutes | met | 12 min 35 s from a fresh clone with an empty HOME on c44dbc2, beside one place-and-route job on the same machine; 21 min 8 s on 94d27eb beside three |
 
@@ -108,9 +115,11 @@ test are listed as well as targets not met.
    at the fourth iteration, and rose again. The third bound each slice to its
    column's share of its EBR row, which kept the analytic placement's
    wirelength at 795,000 but left the strict legaliser unfinished; HeAP and
-   a route without timing weights did no better (runs/pnr-06-cuts.md). By the
-   fourth iteration 86% of the horizontal and 77% of the vertical wires are
-   in use, spread evenly over the die. The slices with their port words,
+   a route without timing weights did no better (runs/pnr-06-cuts.md). The
+   release run placed all four seeds of 2644ea1, and the best, seed 4,
+   reached 83,741 overused wires at the fourth iteration with 85% of the
+   horizontal and 76% of the vertical wires in use (runs/release-1.0.md).
+   The overuse is spread evenly over the die. The slices with their port words,
    slot bits and programs take 28% of the placed nets' horizontal extent and
    the column records 15%, and no group beyond them more than 6%, so the
    quarter of the wire demand that the router needs cannot come from one
@@ -201,10 +210,11 @@ test are listed as well as targets not met.
 17. Out of context at 160 MHz, the lane tail reaches 155.4, 170.6 and 163.5
     MHz on three placer seeds on a0f6760, limited by an operand register,
     its working-point multiplier and the product register
-    (runs/ooc-columns.md), and the cluster outside the column evaluation
-    (position unit and candidate table) 159.5 and 160.5 MHz on two seeds
-    before the column evaluation (runs/ooc-rank-position.md) and 160.6 to
-    160.9 MHz on three seeds with it. The
+    (runs/ooc-columns.md), and 162.4 MHz on seed 1 of 2644ea1. The rest of
+    the cluster (candidate table, rank, position and framer) reached 159.5
+    and 160.5 MHz on two seeds before the column evaluation
+    (runs/ooc-rank-position.md), 160.6 to 160.9 MHz on three seeds with it,
+    and 159.1 MHz on seed 1 of 2644ea1, which fails (runs/release-1.0.md). The
     table is exact only while no key is admitted between the start of its
     merge and the next fill, and the position unit needs its candidates at
     least two cycles apart; simulation assertions check both, and the
