@@ -94,7 +94,7 @@ kept in the older run records.
 | bitstream packs | not met (known issue 1) | no seed routed, so ecppack had nothing to pack, on 2644ea1 (runs/release-1.0.md); CI packs the netlist with nextpnr's pack step |
 | every unit out of context a third above its clock (160 MHz) | not met for the rest of the cluster (known issue 17) | 12 of 13 units pass, the candidate table, rank, position and framer reach 159.1 MHz, on 2644ea1 (runs/release-1.0.md) |
 | field upgrade | not started | known issue 8 |
-| CI in about twenty minutes | met | 12 min 35 s from a fresh clone with an empty HOME on c44dbc2, beside one place-and-route job on the same machine; 21 min 8 s on 94d27eb beside three |
+| CI in about twenty minutes | met | 12 min 44 s from a fresh clone with an empty HOME on 73ff172, alone on the machine; 12 min 35 s on c44dbc2 beside one place-and-route job |
 
 ## Known issues
 
