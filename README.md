@@ -77,7 +77,7 @@ kept in the older run records.
 
 | Requirement | State | Figure and record |
 |---|---|---|
-| bit-exact against the model, full rate, every link loaded | met in simulation | 14 top-level cases, 463 events, every frame equal, on 2644ea1 (runs/release-1.0.md); the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
+| bit-exact against the model, full rate, every link loaded | met in simulation | 14 top-level cases, 463 events, every frame equal, on 2644ea1 (runs/release-1.0.md), and the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
 | latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, spread below 0.4 ns within a case, the same before and after a clock loss, on 2644ea1 (runs/release-1.0.md) |
 | no event lost on the map's worst bank cases | met in simulation | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 2644ea1 (runs/release-1.0.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
@@ -88,13 +88,13 @@ kept in the older run records.
 | timing budget of every external interface | written, some margins unknown (known issue 18) | doc/spec/io_budgets.rst |
 | protocols model-checked | met | register protocol and readout ownership pass, the planted protocol faults fail, on 2644ea1 (runs/release-1.0.md, runs/model-check.md) |
 | register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 2644ea1 (runs/release-1.0.md) |
-| every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | four seeds placed at 80% of the logic cells and 69% of the flip-flops; router2's overuse is lowest at the fourth iteration (83,741 wires on seed 4) with 85% and 76% of the horizontal and vertical wires in use, and then rises; estimate clk_proc 50.1 to 54.3 MHz, on 2644ea1 (runs/release-1.0.md, runs/pnr-06-cuts.md) |
+| every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | four seeds placed at 80% of the logic cells and 69% of the flip-flops, and router2's overuse is lowest at the fourth iteration (83,741 wires on seed 4) with 85% and 76% of the horizontal and vertical wires in use, and then rises. The placer's estimate of clk_proc is 50.1 to 54.3 MHz, on 2644ea1 (runs/release-1.0.md, runs/pnr-06-cuts.md) |
 | 90% line coverage | met | 98.3% of `rtl/` lines (2,532 of 2,577) over the 14 cases on 2644ea1 (runs/release-1.0.md) |
 | gate-level smoke test and four-state run of the node | met on the synthesized netlist, not on a routed one | the smoke case passes bit-exact at 139.93 cycles, the four-state run shows no unknown output after reset, and the simulated copy is proven equivalent to the netlist, on 2644ea1 (runs/release-1.0.md) |
-| bitstream packs | not met (known issue 1) | no seed routed, so ecppack had nothing to pack, on 2644ea1 (runs/release-1.0.md); CI packs the netlist with nextpnr's pack step |
+| bitstream packs | not met (known issue 1) | no seed routed, so ecppack had nothing to pack, on 2644ea1 (runs/release-1.0.md). CI packs the netlist with nextpnr's pack step |
 | every unit out of context a third above its clock (160 MHz) | not met for the rest of the cluster (known issue 17) | 12 of 13 units pass, the candidate table, rank, position and framer reach 159.1 MHz, on 2644ea1 (runs/release-1.0.md) |
 | field upgrade | not started | known issue 8 |
-| CI in about twenty minutes | met | 12 min 44 s from a fresh clone with an empty HOME on 73ff172, alone on the machine; 12 min 35 s on c44dbc2 beside one place-and-route job |
+| CI in about twenty minutes | met | 12 min 44 s from a fresh clone with an empty HOME on 73ff172, alone on the machine, and 12 min 35 s on c44dbc2 beside one place-and-route job |
 
 ## Known issues
 
@@ -114,7 +114,7 @@ test are listed as well as targets not met.
    and the slices' last reset masks: the overuse fell by a tenth, to 85,542
    at the fourth iteration, and rose again. The third bound each slice to its
    column's share of its EBR row, which kept the analytic placement's
-   wirelength at 795,000 but left the strict legaliser unfinished; HeAP and
+   wirelength at 795,000 but left the strict legaliser unfinished. HeAP and
    a route without timing weights did no better (runs/pnr-06-cuts.md). The
    release run placed all four seeds of 2644ea1, and the best, seed 4,
    reached 83,741 overused wires at the fourth iteration with 85% of the

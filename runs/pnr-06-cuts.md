@@ -21,9 +21,9 @@ nextpnr-ecp5 ... --placer static --seed 3 --no-tmdriv ...               # withou
 
 | Run | Result |
 |---|---|
-| static, seeds 1 and 3 | legal in about 25 minutes; HPWL 994,552 and 1,000,426 after strict legalisation, 873,231 and 874,296 after annealing (a0f6760 seed 1: 1,191,334 and about 926,000) |
+| static, seeds 1 and 3 | legal in about 25 minutes, HPWL 994,552 and 1,000,426 after strict legalisation, 873,231 and 874,296 after annealing (a0f6760 seed 1: 1,191,334 and about 926,000) |
 | HeAP, seed 1 | `Unable to find legal placement for cell 'clustering.table_unit.entry_TRELLIS_FF_Q_894'`, and on a second try `right.gen_link[0].receiver.tap_valid_TRELLIS_FF_Q` |
-| static, seed 1, each slice bound to the fifth of its EBR row's band (`FLOORPLAN_REGIONS=1`) | analytic placement reached an HPWL of 795,233; strict legalisation of 70,102 cells had not finished after 62 minutes and was stopped |
+| static, seed 1, each slice bound to the fifth of its EBR row's band (`FLOORPLAN_REGIONS=1`) | analytic placement reached an HPWL of 795,233, and strict legalisation of 70,102 cells had not finished after 62 minutes and was stopped |
 | static, seed 3, `--no-tmdriv` | legal, HPWL 974,217 after strict legalisation |
 
 The masked center registers are gone from the slices, but HeAP still finds

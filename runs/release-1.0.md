@@ -17,16 +17,16 @@ not made, and the rest of the cluster misses 160 MHz out of context by
 | Target | Result |
 |---|---|
 | `synth` | 40,217 LUT4, 9,296 CCU2C, 969 DPR16X4, 58,024 flip-flops, 189 DP16KD, 100 MULT18X18D |
-| `cdc` | 1,776 crossings into 1,776 cells, all listed and checked; routed delays not checked |
-| `release-pnr` | failed, no seed routed within `ROUTE_TIME` (below); `pack` and `picture` not run |
+| `cdc` | 1,776 crossings into 1,776 cells, all listed and checked, routed delays not checked |
+| `release-pnr` | failed, no seed routed within `ROUTE_TIME` (below), so `pack` and `picture` did not run |
 | `top-all` | 14 cases, 463 events, every frame equal to the model's, no frame missing outside a clock move |
 | `header-check` | passes with the bunch number 0 and 1 cycles early, fails as it must 2 cycles early |
 | `top-coverage` | 2,532 of 2,577 lines of `rtl/`, 98.3% |
 | `top-netlist` | netlist written |
 | `gls` (gather unit) | four-state run without unknown outputs, smoke test passes |
-| `gls-node` | four-state run: no unknown output in 5,000 samples from 20 to 25 us; smoke case passes bit-exact at 139.93 cycles; the simulated copy proven equivalent to the netlist by ABC in 1,179 s |
+| `gls-node` | no unknown output in 5,000 samples from 20 to 25 us of the four-state run, the smoke case bit-exact at 139.93 cycles, and the simulated copy proven equivalent to the netlist by ABC in 1,179 s |
 | `model` | register and readout models pass (762,510 and 708,314 states), the three planted protocol faults fail as they must |
-| `studies` | scheduler study as in runs/scheduler-study.md, organization T rejected as before; efficiency study as in runs/efficiency-study.md |
+| `studies` | the scheduler study as in runs/scheduler-study.md with organization T rejected as before, and the efficiency study as in runs/efficiency-study.md |
 
 ## Top-level cases
 
