@@ -149,8 +149,9 @@ test are listed as well as targets not met.
    synthesized netlist (flow/lean_netlist.py), because Icarus could not
    elaborate the library flip-flops of the node. The copy is proven
    sequentially equivalent to the netlist with Yosys and ABC on the node of
-   a0f6760 (and of 26ec189), and CI repeats the proof on `ctrl`
-   (runs/gls-03-equivalence.md), but in two-valued logic only. The
+   a0f6760 (and of 26ec189, runs/gls-03-equivalence.md) and of the release
+   2644ea1 (runs/release-1.0.md), and CI repeats the proof on `ctrl`, but in
+   two-valued logic only. The
    four-state behaviour of the rewrite rests on random small netlists, and
    the primitives without a rewrite are paired by name and parameters
    rather than proven.
