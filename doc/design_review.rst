@@ -469,7 +469,8 @@ processing clock constraint.
      - medium
      - an idle frame leaves one period after every frame start while no
        event frame is due, and waits for the midpoint when one is due within
-       two periods
+       two periods and a period or more remains; an event frame due 155 to
+       179 cycles after the last frame start follows it without an idle frame
      - ``tb_cluster`` expected frames; top-level idle frame cases and the
        frame spacing check
    * - 42

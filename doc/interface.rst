@@ -168,10 +168,22 @@ While no event is released, on either clock, the pairs carry idle frames at
 their period. The first one after a processing reset leaves 90 cycles after
 the reset. While the processing clock runs on the fallback, frames keep their
 period of 90 processing cycles and carry the idle flag. Every frame is followed
-by at least 70 cycles of zeros. Where the frames move to the phase of the
-releases, after a reset, a new synchronization or a pause of the releases,
-the idle frame before the first event frame waits for the midpoint between its
-neighbors, so that gap is at most 135 cycles (one and a half periods).
+by at least 70 cycles of zeros. Releases are exactly 90 or at least 155
+cycles apart (Register access and configuration, section Event timing), and
+event frames are as far apart as their releases. Where the next event frame is
+due 180 cycles or more after the last frame start, as after a reset, a pause of
+the releases or a release skipped because the releases move later, idle frames
+fill the gap at their period, and the idle frame before the event frame waits
+for the midpoint between its neighbors, so no gap between frame starts there
+exceeds 135 cycles (one and a half periods). Two event frames 155 to 179
+cycles apart have no idle frame between them, since it would leave fewer than
+70 cycles of zeros on one side. A release skipped because the releases move d
+cycles earlier (a new RELEASE value, or a new synchronization, which a move of
+the reference link also makes) leaves one such gap of 180 - d cycles between
+frame starts, without an idle frame. RELEASE lies after the latest link's
+position and at most 13 cycles after the earliest one's (Clocks and resets,
+section Deskew and the release point), so d is at most 12 and that gap is 168
+to 179 cycles.
 
 At each move between the link and fallback clocks, at most four event periods
 (3 us) pass between the start of the last frame before the move and the start

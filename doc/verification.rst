@@ -162,7 +162,11 @@ The testbench derives from the event timing (Register access and
 configuration, section Event timing) how far each write moves the release of
 the events after it, against event 0, and how many of the first of them can
 be lost because their release is skipped. Here p is the position of the new
-reference link less that of the old one.
+reference link less that of the old one. A release that would end a period
+shorter than 90 cycles, or of 91 to 154 cycles, is skipped, so a move of 1 to
+64 cycles later or 1 to 25 cycles earlier loses exactly one event, a move of
+26 or more earlier two, and a move of 65 or more later none. Within the window
+for RELEASE every move is at most 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +176,7 @@ reference link less that of the old one.
      - Events lost
    * - RELEASE raised by d cycles
      - d
-     - none
+     - exactly one
    * - RELEASE lowered by d cycles
      - -d
      - exactly one
@@ -181,10 +185,13 @@ reference link less that of the old one.
      - none or one, as the write meets the head of the reference link
    * - LINK_ENABLE, reference link p cycles later
      - p
-     - none or one
+     - exactly one
    * - LINK_ENABLE, reference link p cycles earlier
      - -p
      - exactly one
+   * - LINK_ENABLE, new reference link at the same position
+     - 0
+     - none or one, as the write meets the head of the reference link
    * - LINK_ENABLE, same reference link
      - 0
      - none

@@ -43,9 +43,11 @@ module out_framer
   // An idle frame goes out an event period after the last frame start while
   // no event frame is due, so the frames keep their period whether or not
   // events are released. When an event frame is due in less than two
-  // periods, the idle frame before it waits for the midpoint, which keeps both
-  // gaps at most one and a half periods where the frames move to the phase of
-  // the releases.
+  // periods but a period or more remains, the idle frame before it waits for
+  // the midpoint, which keeps both gaps at most one and a half periods. An
+  // event frame due 155 to 179 cycles after the last frame start follows it
+  // with no idle frame between, as after a release skipped because the
+  // releases move earlier.
   // The decision is registered a cycle ahead, off the path to the frame
   // registers. frame_wait lags the wait by a cycle, so against the next cycle
   // it is two more, and since_frame one less.

@@ -5,8 +5,8 @@ Every unit in the processing domain counts from the release cycle R of an
 event. R is the cycle in which the event phase counter equals the RELEASE
 register, and the event timing unit asserts ``release`` in it. Consecutive
 events are released exactly 90 cycles apart, or at least 155 cycles apart
-after a new RELEASE value or a new synchronization (Control, section Event
-timing). Each count runs from the event's own release, so a longer period, or
+after a new RELEASE value or a new synchronization (Register access and
+configuration, section Event timing). Each count runs from the event's own release, so a longer period, or
 no further release at all, changes nothing in the processing of an event
 already released. Events are numbered from the last reset of the processing
 domain, and event n is stored in half ``n mod 2``.

@@ -83,7 +83,7 @@ kept in the older run records.
 |---|---|---|
 | bit-exact against the model, full rate, every link loaded | met in simulation | 20 top-level cases, 528 events, every frame equal, among them RELEASE, PHASE_SYNC and LINK_ENABLE writes while events run, on 8b365c4 (runs/top-08-event-timing.md), and again with the core packing of 99e5f2c (runs/ooc-core-pack.md), and the column slices, reduction network and tails against the model in 10 named cases (`tb_columns`) |
 | latency at most 150 cycles, the same for every event, skew up to two crossings | met in simulation, one cycle may move with an alignment (known issue 12) | 139.8 to 140.9 cycles, full-skew case 139.76, 147.8 in the cases run at RELEASE 11, spread below 0.4 ns within a case, the same before and after a clock loss, and the events released before a RELEASE, PHASE_SYNC or LINK_ENABLE write at their usual latency, on 8b365c4 (runs/top-08-event-timing.md) |
-| no event lost on the map's worst bank cases | met in simulation; a RELEASE, PHASE_SYNC or reference change loses one or two events (known issue 26) | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 8b365c4 (runs/top-08-event-timing.md) |
+| no event lost on the map's worst bank cases | met in simulation; a RELEASE, PHASE_SYNC or reference change loses at most one event (known issue 26) | 120 of 120 on the compact-patch cabling and 120 of 120 on the densest-list map, on 8b365c4 (runs/top-08-event-timing.md) |
 | gather window of at most 80 rows on the generated, densest-list and compact-patch maps | met | 73 to 77 rows for three map seeds (runs/scheduler-study.md) |
 | live table switch without mixing configurations | met in simulation | reload case, 12 of 12 on 8b365c4 (runs/top-08-event-timing.md) |
 | idle frames and automatic realignment on a lost bunch clock | met in simulation, two frame slots empty at each clock move (known issue 6) | clock_loss, clock_loss_long, fallback_idle and reset_sys pass on 8b365c4, with an idle frame every 750 ns on the fallback also with no link enabled, at least 90 cycles between frame starts in every case, and no processing clock pulse shorter than 4.17 ns or cycle shorter than 8.33 ns at any move of the clock unit's testbench (runs/top-08-event-timing.md, runs/clock-01-forced-switch.md) |
@@ -167,10 +167,14 @@ test are listed as well as targets not met.
    event periods between the frame starts around a move. The top-level
    testbench fails a case that loses more slots at a move than the two it
    declares, which is stricter than the specification, or any slot outside
-   a move. Where the frames move to the phase of the releases (after a
-   reset, a new synchronization or a pause) one gap can last up to 135
+   a move. Where the frames move to the phase of the releases after a
+   reset, a pause or a release moved later, one gap can last up to 135
    cycles, one and a half periods, which the testbench counts as a moved
-   grid and not as a missing frame; `udp_reset` shows one such gap. A stopped oscillator also stops the
+   grid and not as a missing frame; `udp_reset` shows one such gap. A
+   release skipped because the releases move earlier leaves one gap of 168
+   to 179 cycles without an idle frame (Interface, section Output timing),
+   which the testbench prints as an empty frame slot between the write and
+   the first event that cannot be lost, and does not fail. A stopped oscillator also stops the
    fallback PLL, and the specification gives no figure for the time without
    frames that follows. In reset_sys and udp_reset a 1 us stop leaves six slots
    (5.07 us) empty, which the testbench prints without a limit
@@ -269,14 +273,16 @@ test are listed as well as targets not met.
     synthesis. The RTL simulations run a behavioral memory in their place, so
     only the gate-level runs (`make gls`, `make gls-node`) exercise the
     instances, and the planted fault m009 lies in the behavioral branch.
-26. A new RELEASE value or a move of the reference link loses one event,
-    and a new synchronization at most one, because a release that would end
-    a period of 91 to 154 cycles is skipped to keep the next event's cell
-    writes off the gather's port B reads (Control, section Event timing).
+26. A new RELEASE value loses one event, and a move of the reference link
+    or a new synchronization at most one, because a release that would end a
+    period shorter than 90 cycles, or of 91 to 154 cycles, is skipped; the
+    second rule keeps the next event's cell writes off the gather's port B
+    reads (Register access and configuration, section Event timing).
     The requirements ask for no lost event; the loss falls only at such a
-    change of the configuration. Within the RELEASE window of 13 cycles a
-    move never reaches the 26 cycles that would lose two events. No case
-    moves the reference to an earlier link.
+    change of the configuration. RELEASE lies within 13 cycles (Clocks and
+    resets, section Deskew and the release point), so a move is at most 12
+    cycles and never reaches the 26 cycles earlier that would lose two
+    events. No testbench case moves the reference to an earlier link.
 27. A table switch completes at the third release after it is sampled, so
     while no event is released (no link enabled) CTRL.SWITCH stays pending.
 28. At a bunch clock loss the clock selection forces the DCSC only once the

@@ -115,3 +115,29 @@ clocks at 34.7 us, its smoke case passes bit-exact at 139.93 cycles, as on
 No case lowers RELEASE by 26 cycles or more (two events lost) or raises it
 by 65 or more (none lost), and no case moves the reference to an earlier
 link. The full-device route was not run with this change.
+
+## Correction: gaps after a release skipped at a shortened period
+
+The Fix list above says that no gap exceeds 135 cycles where the frames move
+to the phase of the releases. That holds only where the next event frame is
+due 180 cycles or more after the last frame start (after a reset, a pause or
+a release moved later). When the releases move d cycles earlier, the release
+that would end a period of 90 - d cycles is skipped, the next event frame
+starts 180 - d cycles after the last one, and an idle frame between them
+would leave fewer than 70 zero cycles on one side, so none is sent. The
+design is unchanged; Interface, section Output timing, now states both cases.
+
+Run on a214e5e with the documentation change (the RTL differs only in a
+comment of `rtl/out_framer.sv`), `make -f mk/top.mk top-run TOP_CASE=...`:
+
+| Case | Write | Gap between the frame starts around the skipped release |
+|---|---|---|
+| `release_lower` | RELEASE 11 to 4, release 7 cycles earlier | 173 cycles (grid moved by -58,333 ps, one empty slot) |
+| `release_lower` | RELEASE 4 to 3, release 1 cycle earlier | 179 cycles (grid moved by -8,334 ps, one empty slot) |
+| `release_raise` | RELEASE 3 to 10, release 7 cycles later | 187 cycles split by an idle frame (grid moved by +4 and +3 cycles) |
+| `reference_move` | reference 3 cycles later | 183 cycles split by an idle frame (+2 and +1 cycles) |
+
+All four cases pass as before (release_lower 14 passed, release_raise 12,
+reference_move 11, phase_sync_run 14). The testbench prints the empty slot
+at a write and does not fail on it. No case moves the reference link
+earlier, and no testbench check bounds the gap at 179 cycles.
