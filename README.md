@@ -174,7 +174,8 @@ test are listed as well as targets not met.
    release skipped because the releases move earlier leaves one gap of 168
    to 179 cycles without an idle frame (Interface, section Output timing),
    which the testbench prints as an empty frame slot between the write and
-   the first event that cannot be lost, and does not fail. A stopped oscillator also stops the
+   the first event that cannot be lost, and does not fail. No testbench
+   check bounds the longest gap between frame starts. A stopped oscillator also stops the
    fallback PLL, and the specification gives no figure for the time without
    frames that follows. In reset_sys and udp_reset a 1 us stop leaves six slots
    (5.07 us) empty, which the testbench prints without a limit
