@@ -31,6 +31,9 @@ several places (sites), and one site is rewritten.
      - RTL
      - a numeric literal n becomes n + 1, kept in its own base and width
        (``4'hF`` becomes ``4'h0``)
+   * - ``swap_equality``
+     - RTL
+     - ``==`` and ``!=`` swap
    * - ``and_or``
      - RTL
      - ``&&`` becomes ``||`` and the reverse
@@ -73,10 +76,13 @@ rule check reads it.
 
    * - File
      - Check
-   * - ``rtl/reg_cdc.sv``, ``rtl/event_timing.sv``, ``rtl/reg_bus.sv``
+   * - ``rtl/reg_cdc.sv``, ``rtl/event_timing.sv``, ``rtl/reg_bus.sv``,
+       ``rtl/proc_regs.sv``
      - ``make ctrl-sim``
-   * - ``rtl/tg_unit.sv``
+   * - ``rtl/tg_unit.sv``, ``rtl/col_program.sv``, ``rtl/table_net.sv``
      - ``make gather-sim``
+   * - ``rtl/col_slice.sv``, ``rtl/reduce_net.sv``, ``rtl/lane_tail.sv``
+     - ``make columns-sim``
    * - ``rtl/udp_regs.sv``, ``rtl/eth_rx.sv``
      - ``make eth-sim``
    * - ``rtl/link_rx.sv``
@@ -103,8 +109,13 @@ named, and a generator seeded with S picks N of them without replacement. For
 each line the same generator then picks one of the operators that apply, in
 the order of the table above, and one of that operator's sites. Without ``--seed`` the
 seed is one above the largest seed in the table, and without ``--files`` the
-seven RTL files are drawn from. A draw never changes or removes a row that is
-already there.
+13 RTL files of the checks table are drawn from. A draw never changes or
+removes a row that is already there. It depends on the text of the files and
+on the operator list at the time, so an old seed does not give its rows again.
+
+A fault found outside a draw can be written as a row by hand. It takes seed
+0, the check of its file and a rewrite that its operator gives, so the run
+judges it like a drawn row.
 
 Each row holds the fields below.
 
@@ -122,7 +133,7 @@ Each row holds the fields below.
    * - ``operator``, ``mutated``
      - the operator and the rewritten line (empty for ``remove_line``)
    * - ``seed``
-     - the seed of the draw
+     - the seed of the draw, 0 for a row written by hand
    * - ``check``
      - the make target expected to catch the fault
    * - ``outcome``

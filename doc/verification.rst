@@ -812,6 +812,17 @@ a table write, a SEED write and read, and IN_RESET at once and after the
 closure. The run fails unless at least one response falls in the first cycle
 of a system reset.
 
+``tb_ctrl`` also checks the readout register port of the control unit against
+the accesses that it launched. Every executed write of ACCEPT_LATENCY, KEEP or
+BUSY_LEVEL must give exactly one ``readout_write`` pulse, in its execution
+cycle, with the register number and bits [7:0] of the data, and no other
+access may give one. The section "readout registers" writes the three
+registers with a SEED write after each, writes MISSED_ACCEPTS (BAD_ADDRESS,
+nothing launched), reads all four while the testbench answers each with a
+value of its own, and writes BUSY_LEVEL once into a processing reset at its
+arrival and once just before a reset. At the pins, ``udp_readout`` writes and
+reads the readout registers over RGMII, and it runs in CI.
+
 ``tb_eth`` offers a DAQ record without a session and sends a STATUS request
 100 cycles later. The record must be taken whole within one datagram time
 (1418 byte times with preamble and gap). The reply must start after the last
@@ -832,8 +843,9 @@ Make targets
      - build the RTL simulation if needed and run one case, log in
        ``build/top/logs``
    * - ``top-smoke``
-     - run ``smoke`` (a CRC error) and ``reset_sys`` (a system reset and a
-       move through the fallback clocks), the run in CI
+     - run ``smoke`` (a CRC error), ``reset_sys`` (a system reset and a
+       move through the fallback clocks) and ``udp_readout`` (the readout
+       registers and DAQ datagrams over RGMII), the run in CI
    * - ``top-run-list TOP_LIST="a b"``
      - run a list of cases, default ``smoke lane_maxima overflow latency_skew``
    * - ``top-full``
@@ -892,3 +904,5 @@ No case exercises the following yet.
   status of an access, a DAQ datagram cut short by a system reset, and the
   readout across a system reset.
 * Gate-level runs of any case but ``smoke`` on the synthesized netlist.
+* Readout register writes in the random traffic of ``tb_ctrl``, which
+  writes them only in its section "readout registers".

@@ -25,6 +25,7 @@ CHECKS = {
     "rtl/reg_cdc.sv": "ctrl-sim",
     "rtl/event_timing.sv": "ctrl-sim",
     "rtl/reg_bus.sv": "ctrl-sim",
+    "rtl/proc_regs.sv": "ctrl-sim",
     "rtl/tg_unit.sv": "gather-sim",
     "rtl/col_program.sv": "gather-sim",
     "rtl/table_net.sv": "gather-sim",
@@ -59,7 +60,7 @@ def closing_paren(text, start):
     return None
 
 
-OPERATOR_TOKEN = re.compile(r"<<<=|>>>=|<<<|>>>|<<=|>>=|<->|\|->|\|=>|->|=>|<<|>>|<=|>=|==|!=|\|\||&&|[<>=|&(){}\[\];?:,~!^]")
+OPERATOR_TOKEN = re.compile(r"<<<=|>>>=|<<<|>>>|<<=|>>=|<->|\|->|\|=>|->|=>|<<|>>|<=|>=|===|!==|==|!=|\|\||&&|[<>=|&(){}\[\];?:,~!^]")
 
 
 def tokens_with_depth(code):
@@ -108,6 +109,13 @@ def sites_swap_relational(line, context):
             continue
         sites.append((match.start(), match.end(), swap[token]))
     return sites
+
+
+def sites_swap_equality(line, context):
+    code = code_part(line)
+    swap = {"==": "!=", "!=": "=="}
+    return [(match.start(), match.end(), swap[token])
+            for match, token, depth in tokens_with_depth(code) if token in swap]
 
 
 BASED_LITERAL = re.compile(r"(?<![\w$'])(\d+)?'([sS]?)([bBoOdDhH])([0-9a-fA-F_]+)\b")
@@ -268,6 +276,7 @@ def sites_remove_line(line, context):
 OPERATORS = {
     "invert_condition": ("rtl", sites_invert_condition),
     "swap_relational": ("rtl", sites_swap_relational),
+    "swap_equality": ("rtl", sites_swap_equality),
     "off_by_one": ("rtl", sites_off_by_one),
     "and_or": ("rtl", sites_and_or),
     "negate_assignment": ("rtl", sites_negate_assignment),

@@ -58,9 +58,10 @@ top-run: $(TOP_BUILD)/node/Vtb_top
 	  status=$$?; cat $(TOP_BUILD)/logs/$(TOP_CASE).log; exit $$status
 
 # smoke has a CRC error, reset_sys stops the oscillator and so resets the
-# system domain and moves the processing clock to the fallback and back
+# system domain and moves the processing clock to the fallback and back, and
+# udp_readout writes and reads the readout registers over RGMII
 top-smoke: top-drop
-	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="smoke reset_sys"
+	$(MAKE) -f mk/top.mk top-run-list TOP_LIST="smoke reset_sys udp_readout"
 
 # one decoded frame left out by the testbench must fail the slot check and nothing else
 top-drop: $(TOP_BUILD)/node/Vtb_top

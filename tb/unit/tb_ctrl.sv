@@ -69,7 +69,7 @@ module tb_ctrl;
   logic              readout_write;
   logic [1:0]        readout_address;
   logic [7:0]        readout_wdata;
-  logic [31:0]       readout_rdata = 32'h0000_5A00;
+  logic [31:0]       readout_rdata;
   logic              bc0 = 1'b0;
   logic [31:0]       frame_head = '0;
   logic              event_release;
@@ -83,6 +83,9 @@ module tb_ctrl;
   logic              switch_done;
 
   ctrl dut (.*);
+
+  // readout unit, a distinct value for each register
+  assign readout_rdata = {16'h5A00, 14'b0, readout_address};
 
   initial
     for (int k = 0; k < 32; k++)
@@ -204,6 +207,34 @@ module tb_ctrl;
       if (dut.u_cdc.exec_write && shadow.exists(dut.u_cdc.exec_addr))
         shadow[dut.u_cdc.exec_addr] = dut.u_cdc.exec_wdata & register_mask(dut.u_cdc.exec_addr);
     end
+  end
+
+  // readout register port against the launched access
+  int         readout_pulses = 0;
+  int         readout_expected = 0;
+  int         cover_readout_other_write;
+  int         cover_readout_dropped;
+  logic [1:0] readout_seen_address;
+  logic [7:0] readout_seen_wdata;
+
+  always @(posedge clk_proc) begin
+    bit expected;
+    expected = dut.u_cdc.exec && launch_write && launch_addr inside {9'h020, 9'h021, 9'h022};
+    if (expected) readout_expected++;
+    else if (dut.u_cdc.exec && launch_write) cover_readout_other_write++;
+    if (readout_write === 1'b1) begin
+      readout_pulses++;
+      readout_seen_address = readout_address;
+      readout_seen_wdata   = readout_wdata;
+    end
+    if (readout_write !== expected && expected)
+      fail($sformatf("write %h executed without readout_write", launch_addr));
+    else if (readout_write !== expected)
+      fail($sformatf("readout_write %b with exec %0d and access %0d/%h", readout_write, dut.u_cdc.exec,
+                     launch_write, launch_addr));
+    else if (expected && (readout_address !== launch_addr[1:0] || readout_wdata !== launch_wdata[7:0]))
+      fail($sformatf("readout write to register %0d with %h, expected register %0d with %h",
+                     readout_address, readout_wdata, launch_addr[1:0], launch_wdata[7:0]));
   end
 
   // table writes must never reach a set or area that the node may read. The node
@@ -806,6 +837,65 @@ module tb_ctrl;
     expect_access(1'b1, 24'h114000, '1, STATUS_BAD_ADDRESS);
     expect_access(1'b1, 24'h120000, '1, STATUS_BAD_ADDRESS);
     if (launches != executions) fail("bad addresses reached the processing side");
+    check_shadow();
+  endtask
+
+  task automatic test_readout_registers();
+    result_t     result;
+    logic [31:0] data [3];
+    int          pulses;
+    int          count;
+
+    section = "readout registers";
+    data = '{32'h5EC1_A796, 32'h3C0F_4B05, 32'h96E2_D11B};
+
+    // one pulse for each write
+    for (int k = 0; k < 3; k++) begin
+      pulses = readout_pulses;
+      write_ok(24'h000020 + 24'(k), data[k]);
+      if (readout_pulses != pulses + 1 || readout_seen_address != 2'(k) || readout_seen_wdata != data[k][7:0])
+        fail($sformatf("write %h: %0d readout pulses, last to register %0d with %h", 24'h000020 + 24'(k),
+                       readout_pulses - pulses, readout_seen_address, readout_seen_wdata));
+      pulses = readout_pulses;
+      write_ok(A_SEED, data[k]);
+      if (readout_pulses != pulses) fail("SEED write pulsed readout_write");
+    end
+
+    // MISSED_ACCEPTS is read-only
+    pulses = readout_pulses;
+    count  = launches;
+    expect_access(1'b1, 24'h000023, data[0], STATUS_BAD_ADDRESS);
+    if (launches != count || readout_pulses != pulses)
+      fail($sformatf("MISSED_ACCEPTS write: %0d launches, %0d readout pulses", launches - count,
+                     readout_pulses - pulses));
+
+    // reads pass the register number and never write
+    for (int k = 0; k < 4; k++)
+      expect_access(1'b0, 24'h000020 + 24'(k), '0, STATUS_OK, {16'h5A00, 14'b0, 2'(k)}, '1);
+    if (readout_pulses != pulses) fail($sformatf("%0d readout pulses for reads", readout_pulses - pulses));
+
+    // a write dropped by a reset at its arrival, then one that executes just before a reset
+    for (int round = 0; round < 2; round++) begin
+      pulses = readout_pulses;
+      fork
+        bus_access(1'b1, 24'h000022, 32'h0000_0A10 + 32'(round), result);
+        begin
+          if (round == 0) @(posedge clk_proc iff dut.u_cdc.req_meta != dut.u_cdc.req_sync);
+          else @(posedge clk_proc iff dut.u_cdc.exec);
+          #1 rst_proc = 1'b1;
+          proc_cycles(6);
+          #1 rst_proc = 1'b0;
+        end
+      join
+      if (round == 0 && (result.status != STATUS_IN_RESET || readout_pulses != pulses))
+        fail($sformatf("BUSY_LEVEL write at a reset: status %0d, %0d readout pulses", result.status,
+                       readout_pulses - pulses));
+      if (round == 0 && result.launched) cover_readout_dropped++;
+      if (round == 1 && (result.status != STATUS_OK || readout_pulses != pulses + 1 || readout_seen_wdata != 8'h11))
+        fail($sformatf("BUSY_LEVEL write before a reset: status %0d, %0d readout pulses", result.status,
+                       readout_pulses - pulses));
+      wait_proc_open();
+    end
     check_shadow();
   endtask
 
@@ -1547,6 +1637,7 @@ module tb_ctrl;
 
     test_registers();
     test_bad_address();
+    test_readout_registers();
     test_tables();
     test_counters();
     test_phase_sync();
@@ -1589,9 +1680,14 @@ module tb_ctrl;
     if (cover_set_in_use_race == 0)         fail("no table write racing a switch");
     if (traffic_lost == 0)                  fail("system resets met no traffic");
     if (cover_response_at_reset == 0)       fail("no response in the first cycle of a system reset");
+    if (readout_expected < 4)               fail("fewer readout writes than the directed ones");
+    if (cover_readout_other_write == 0)     fail("no write to another register under the readout check");
+    if (cover_readout_dropped == 0)         fail("no readout write dropped by a processing reset");
+    if (readout_pulses != readout_expected)
+      fail($sformatf("%0d readout write pulses, expected %0d", readout_pulses, readout_expected));
 
-    $display("launches %0d, executions %0d, releases %0d, table writes %0d", launches, executions,
-             releases_seen, table_writes);
+    $display("launches %0d, executions %0d, releases %0d, table writes %0d, readout writes %0d", launches,
+             executions, releases_seen, table_writes, readout_pulses);
     $display("traffic: ok %0d, in reset %0d, set in use %0d, lost %0d", traffic_responses[STATUS_OK],
              traffic_responses[STATUS_IN_RESET], traffic_responses[STATUS_SET_IN_USE], traffic_lost);
     $display("races: ok before reset %0d, in reset after launch %0d, orphans %0d, short gaps %0d, middle gaps %0d",

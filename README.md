@@ -35,7 +35,8 @@ link and clock tests, every unit testbench (the column evaluation against
 the model in `tb_columns`, and the proof that its hand-placed cells equal
 their RTL), the gate-level runs of the gather unit, the equivalence proof of
 the control unit's gate-level copy, a short top-level run (`smoke` with a CRC error, `reset_sys`
-with a system reset), the missing-frame and header checks on bad inputs
+with a system reset, `udp_readout` with the readout registers and DAQ
+datagrams over RGMII), the missing-frame and header checks on bad inputs
 (`top-drop`, `header-check`), whole design synthesis and the nextpnr pack
 step, and the planted-fault checks.
 
