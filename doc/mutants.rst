@@ -190,16 +190,18 @@ equivalent keeps its row and its reason, and another row is drawn.
 Current table
 -------------
 
-Four draws were made. Seeds 1, 3 and 4 drew over ``rtl/eth_rx.sv``,
-``rtl/udp_regs.sv``, ``rtl/link_rx.sv`` and ``rtl/tg_unit.sv`` (seeds 3 and 4
-over the last two only), and seed 2 drew over the two constraint files. The
-register files were left out because ``ctrl-sim`` builds its testbench as a
-single function, which took 456 s on a loaded machine. Row m007 was drawn after
-m006 was shown to be equivalent.
+Six draws and one row written by hand make the table. Seeds 1, 3 and 4 drew
+over ``rtl/eth_rx.sv``, ``rtl/udp_regs.sv``, ``rtl/link_rx.sv`` and
+``rtl/tg_unit.sv`` (seeds 3 and 4 over the last two only), seed 2 over the
+two constraint files, seed 11 in the column evaluation and seed 12 in the
+LPF. Row m007 was drawn after m006 was shown to be equivalent. Row m011 is a
+decode fault of the readout register port that went through CI before
+``tb_ctrl`` checked that port. It is the only row under ``ctrl-sim``, whose
+testbench is built as a single function and is the slowest check.
 
-The outcomes below come from a run with ``--uncommitted`` on the working tree
-before the table was committed. It took 4 min 5 s with four checks at a
-time, most of it in three concurrent builds of ``tb_gather``.
+The outcomes below come from ``make mutants`` in the CI run of 02f6cf1 from a
+fresh clone, with four checks at a time. ``ctrl-sim`` took 265 s on the baseline and
+293 s on m011, most of it in the build.
 
 .. list-table::
    :header-rows: 1
@@ -210,40 +212,61 @@ time, most of it in three concurrent builds of ``tb_gather``.
      - Outcome
      - First failure
    * - m001
-     - ``udp_regs.sv`` line 72, ``position`` declared ``[10:1]``
+     - ``udp_regs.sv``, ``position`` declared ``[10:1]``
      - ``eth-sim``
      - caught
      - ``WIDTHEXPAND`` in ``eth-lint``
    * - m002
-     - ``eth_rx.sv`` line 207, ``clear_echo_sync[2:1]`` in the shift
+     - ``eth_rx.sv``, ``clear_echo_sync[2:1]`` in the shift
      - ``eth-sim``
      - caught
      - ``WIDTHEXPAND`` in ``eth-lint``
    * - m003
-     - ``udp_regs.sv`` line 317, last access index compared with ``7'd2``
+     - ``udp_regs.sv``, last access index compared with ``7'd2``
      - ``eth-sim``
      - caught
-     - ``write 7: no reply``, 20 errors in ``tb_eth``
+     - ``write 7: no reply`` in ``tb_eth``
    * - m004
-     - ``pins.csv`` line 16, ``link_p[7]`` moved from V3 to V4
+     - ``pins.csv``, ``link_p[7]`` moved from V3 to V4
      - ``io-pins-check``
      - caught
      - ``pin V4 is used 2 times``
    * - m005
-     - ``tg_unit.sv`` line 131, ``write_set`` negated
+     - ``tg_unit.sv``, ``write_set`` negated
      - ``gather-sim``
      - caught
      - ``tb_gather`` stopped after 20 errors
    * - m006
-     - ``link_rx.sv`` line 99, ``word_index`` declared ``[7:0]``
+     - ``link_rx.sv``, ``word_index`` declared ``[7:0]``
      - ``io-link``
      - equivalent
      - none, the reason is in the table
    * - m007
-     - ``tg_unit.sv`` line 132, ``write_half`` negated
+     - ``tg_unit.sv``, ``write_half`` negated
      - ``gather-sim``
      - caught
      - ``tb_gather`` stopped after 20 errors
+   * - m008
+     - ``lane_tail.sv``, ``core_em2`` stored in ``energy[1]`` in place of
+       ``energy[0]``
+     - ``columns-sim``
+     - caught
+     - case ``ties``, event 0 word 2 expected ``1fed``, got ``1fec``
+   * - m009
+     - ``col_program.sv``, slot memory field at ``19 * k``
+     - ``gather-sim``
+     - caught
+     - ``tb_gather`` stopped after 20 errors
+   * - m010
+     - ``node.lpf``, ``link_p[7]`` set to ``LVCMOS25``
+     - ``io-pins-check``
+     - caught
+     - the LPF differs from the one generated from the pin table
+   * - m011
+     - ``proc_regs.sv``, ``readout_write`` decoded with ``!=``
+     - ``ctrl-sim``
+     - caught
+     - ``readout_write 1 with exec 1 and access 1/005`` in ``tb_ctrl``
 
 Row m006 widens the 7-bit frame word counter to 8 bits. The new bit is loaded
 only with zero and both compares zero-extend, so the receiver behaves exactly
@@ -254,5 +277,5 @@ but did not close, so no formal proof was made.
 
 Note that m001 and m002 are caught by lint alone. A fault in
 ``constraints/node.lpf`` can only be caught by the comparison with the
-generated LPF, whether or not it would harm the board. No row has yet been drawn in
-the register files, so ``ctrl-sim`` has not been judged by a planted fault.
+generated LPF, whether or not it would harm the board. No row has been drawn
+in the register files yet, so ``ctrl-sim`` has been judged only by m011.

@@ -76,9 +76,11 @@ was run on. Figures on 8b365c4 are those of the event timing counted from each
 release, the idle frames at their period and the stopped fallback clock at a
 select change (runs/top-08-event-timing.md, runs/clock-01-forced-switch.md).
 Figures on 99e5f2c are those of the position unit's core packing in three
-stages (runs/ooc-core-pack.md, runs/ooc-units.md). The node evaluates beside the store (column programs, column
-slices, reduction network, lane tails); figures of the first arrangement are
-kept in the older run records.
+stages (runs/ooc-core-pack.md, runs/ooc-units.md). Figures on 02f6cf1 are
+those of the readout register port check and the CI time
+(runs/ctrl-03-readout-port.md). The node evaluates beside the store (column
+programs, column slices, reduction network, lane tails); figures of the first
+arrangement are kept in the older run records.
 
 | Requirement | State | Figure and record |
 |---|---|---|
@@ -92,14 +94,14 @@ kept in the older run records.
 | every clock crossing listed, synchronized and bounded | listed and synchronized; routed bounds not checked (known issue 1) | 1,778 crossings of the netlist in 38 rows of constraints/crossings.csv, every one matched and structurally checked, on 8b365c4 (`make cdc`; rules in runs/cdc-01-netlist.md) |
 | timing budget of every external interface | written, some margins unknown (known issue 18) | doc/spec/io_budgets.rst |
 | protocols model-checked | met | register protocol and readout ownership pass, the planted protocol faults fail, on 2644ea1 (runs/release-1.0.md, runs/model-check.md) |
-| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 8b365c4 (runs/top-08-event-timing.md) |
+| register protocol and readout over RGMII at the pins | met in simulation | udp_registers, udp_readout, udp_reset on 8b365c4 (runs/top-08-event-timing.md), and udp_readout in CI on 02f6cf1 with the readout register port checked in `tb_ctrl` (runs/ctrl-03-readout-port.md) |
 | every clock met on the full device, hold too, four seeds | not met, no route finishes (known issue 1) | four seeds placed at 80% of the logic cells and 69% of the flip-flops, and router2's overuse is lowest at the fourth iteration (83,741 wires on seed 4) with 85% and 76% of the horizontal and vertical wires in use, and then rises. The placer's estimate of clk_proc is 50.1 to 54.3 MHz, on 2644ea1 (runs/release-1.0.md, runs/pnr-06-cuts.md) |
 | 90% line coverage | met | 98.2% of `rtl/` lines (2,618 of 2,665) over the 20 cases on 8b365c4 (runs/top-08-event-timing.md) |
 | gate-level smoke test and four-state run of the node | met on the synthesized netlist, not on a routed one | on the netlist of 99e5f2c the smoke case passes bit-exact at 139.93 cycles, the four-state run shows no unknown output from 20 us through the processing reset of the move to the link clocks, which STATUS shows at 34.7 us, to 39.7 us, with SEED written and read back on the link clocks through the test port (known issue 29), and the simulated copy is proven equivalent to the netlist by ABC in 871.5 s (runs/ooc-core-pack.md, runs/gls-04-four-state.md); 8b365c4 gave the same figures with a proof in 1,054 s (runs/top-08-event-timing.md). The four-state run of 2644ea1 checked only 20 to 25 us, on the fallback clocks before the move |
 | bitstream packs | not met (known issue 1) | no seed routed, so ecppack had nothing to pack, on 2644ea1 (runs/release-1.0.md). CI packs the netlist with nextpnr's pack step |
 | every unit out of context a third above its clock (160 MHz) | met, with little margin in two units (known issue 17) | all 13 units pass on seed 1 of 99e5f2c, the lane tail also on seeds 2 to 4 and the rest of the cluster on seeds 2 and 3 (runs/ooc-units.md, runs/ooc-core-pack.md) |
 | field upgrade | not started | known issue 8 |
-| CI in about twenty minutes | met | 9 min 14 s from a fresh clone with an empty HOME on 99e5f2c, beside the out-of-context runs of runs/ooc-units.md, and 7 min 46 s on a77e546 |
+| CI in about twenty minutes | met | 10 min 57 s from a fresh clone with an empty HOME on 02f6cf1 (runs/ctrl-03-readout-port.md), 9 min 14 s on 99e5f2c beside the out-of-context runs of runs/ooc-units.md |
 
 ## Known issues
 
@@ -299,3 +301,7 @@ test are listed as well as targets not met.
     the device's by the port and its arbiter input, and the run drives no
     link traffic and covers only the first move to the link clocks
     (runs/gls-04-four-state.md).
+30. `tb_ctrl` writes the readout registers only in its section "readout
+    registers", not in its random traffic, so they meet switches and system
+    resets nowhere else, and no test writes one while a switch is pending
+    (runs/ctrl-03-readout-port.md).
