@@ -302,6 +302,6 @@ test are listed as well as targets not met.
     link traffic and covers only the first move to the link clocks
     (runs/gls-04-four-state.md).
 30. `tb_ctrl` writes the readout registers only in its section "readout
-    registers", not in its random traffic, so they meet switches and system
-    resets nowhere else, and no test writes one while a switch is pending
-    (runs/ctrl-03-readout-port.md).
+    registers", not in its random traffic, so no readout write meets a
+    system reset or a switch there, and no test writes one while a switch is
+    pending (runs/ctrl-03-readout-port.md).

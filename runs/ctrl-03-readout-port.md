@@ -52,9 +52,10 @@ Four other decodes of the port in copies of `rtl/proc_regs.sv` fail
 
 ## Not checked
 
-The random traffic of `tb_ctrl` writes no readout register, so readout
-writes meet switches and system resets only in the directed section. A
-readout register written while a switch is pending has no test (Interface,
+The random traffic of `tb_ctrl` writes no readout register, so only the
+directed section writes them, and it meets processing resets but no system
+reset or switch. A readout register written while a switch is pending has no
+test (Interface,
 section Table switch). The pulse is expected in the execution cycle, as the
 port is driven now. A write of 0x23 is kept from the readout unit only by the
 BAD_ADDRESS decode of the bus, which the monitor would report if it ever
